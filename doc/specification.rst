@@ -1,0 +1,445 @@
+Siamang-RBF specification
+=========================
+
+Siamang-RBF is one slice of a 128-element ultrasound receive beamformer. It
+takes 32 channels of 12-bit echo samples at 40 MSPS, delays every channel by
+a dynamic focus delay plus a steering offset per beam, interpolates to an
+eighth of a sample, weights the result with a window that grows with depth,
+and sums the 32 channels for four parallel receive beams. Four slices form a
+cascade, and each adds the partial sum of the slice before it. The slice is
+flat, on ASAP7, and closes at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+The ports and registers are tabulated in the interface notes
+(``interface.rst``). What the chip must provide is in the integration notes
+(``integration.rst``). The review of this plan is in ``design_review.rst``.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Channels, banks, channels per bank
+     - 32, 8, 4
+   * - Parallel beams (``NUM_BEAMS`` in ``rbf_pkg``)
+     - 4
+   * - Pairs (channel and beam)
+     - 128, 16 per bank
+   * - Delay bank
+     - ``fakeram_256x64`` behind ``rbf_bank_ram``, one per bank
+   * - Window memory
+     - ``fakeram7_64x28`` behind ``rbf_window_ram``, 128 points of 12 bits
+   * - Sample time (frame)
+     - 25 ``clk`` cycles (40 MSPS at 1.0 GHz)
+   * - Fixed latency ``L``
+     - 16 samples
+   * - Delay window
+     - 0 to 1879 eighth samples (0 to 234.875 samples)
+   * - Line length
+     - at most 16,382 frames (409 us)
+
+``NUM_BEAMS`` is 4. At 5 beams a bank would be busy for 21 cycles of every
+frame, over the limit of 17, and at 3 the slice would miss the throughput of
+four beams per sample time.
+
+Time base
+---------
+
+Frames and slots
+~~~~~~~~~~~~~~~~
+
+A frame is 25 ``clk`` cycles, numbered as slots 0 to 24. Every lane keeps its
+own slot counter, and all eight counters run in step. The transmit sequencer
+pulses ``line_start`` for one cycle at each transmit. Let ``t`` be the cycle
+in which ``line_start`` is high at the pin and ``O`` the frame offset
+(``CONTROL.OFFSET``, sampled in cycle ``t``). Slot ``s`` of frame ``n`` of
+the new line is then the cycle::
+
+    R(n, s) = t + 10 + O + 25 n + s
+
+Every ``line_start`` restarts the slot counters in cycle ``R(0, 0)``, whether
+or not it lies on the old grid. The slots of the old schedule from that cycle
+on are cut, so a beam whose last read slot had not come is never sent. A
+``line_start`` that arrives while a line runs and is not a whole number of
+frames after the previous one sets ``STATUS.OFF_GRID``. Two line starts
+fewer than ``10 + O`` cycles apart each restart the counters, at their own
+``R(0, 0)``.
+
+After a core reset the slice is idle: no pair is read and ``psum_out`` sends
+nothing until the first ``line_start``.
+
+Frame counter and depth
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Within a line, ``n`` counts frames from 0 and stops at 16,383; in frame
+16,383 and after it every pair is masked. The depth count of frame ``n`` is::
+
+    k(n) = n - L - D0
+
+where ``D0`` is the common delay in samples (``COMMON_DELAY``). It is the
+line-relative index of the sample that a channel with zero focus and steering
+term reads, so the focus delay and the aperture are evaluated for the echo
+time of the samples that they are applied to. Both stay at their start values
+while ``k(n) <= 0``. Every slice of a cascade uses the same ``D0``.
+
+Line marker and beat index
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+TDATA bits 59:0 hold five 12-bit samples (sample ``j`` in bits ``12j+11:12j``,
+sample 0 the oldest), bit 60 marks the first beat of a line for its channel,
+and bits 63:61 are ignored. The deserializer restarts every channel's beat
+grid at the transmit, so a marked beat carries the line-relative samples 0 to
+4, and beat ``b`` carries samples ``4b`` to ``4b+4``.
+
+A channel's beat index restarts at 0 with its marked beat and counts every
+later beat of that channel, stopping at 4,095. It never restarts on the
+arrival time of a beat, so a stream in any channel order, with any
+backpressure, keeps all 32 channels on one time base. Beats of a channel that
+arrive before its first marked beat after a core reset are accepted and
+dropped.
+
+Data flow
+---------
+
+Ingress
+~~~~~~~
+
+A registered skid buffer of two entries takes beats at the pins, so
+``s_axis_tready`` comes straight from a register. ``tdest[4:2]`` selects the
+bank and ``tdest[1:0]`` the channel in it. Each bank has a write queue of
+five beats. The skid buffer passes beats on in order, so a full queue stops
+the stream for every bank until it drains.
+
+A beat is written as one word. Word ``64 c + (b mod 64)`` of a bank holds
+beat ``b`` of its channel ``c`` (samples in bits 59:0, bits 63:60 zero), so
+every pair of adjacent samples lies in one word, and each channel keeps the
+last 64 beats (256 samples, 6.4 us).
+
+Bank schedule
+~~~~~~~~~~~~~
+
+Each lane owns one bank and its four channels. In slot ``s`` from 0 to 15 the
+bank reads for the pair of beam ``s div 4`` and channel ``s mod 4`` of the
+bank. A masked pair has no access in its slot, and the lane carries an
+invalid bubble through the pipeline in its place. Writes use slots 16 to 24,
+one a slot, the oldest queued beat first, and at most ``17 - reads`` of them
+in a frame, where ``reads`` is the number of unmasked pairs of that frame.
+The bank is therefore busy for at most 17 of 25 cycles, and every read of a
+frame comes before the writes of that frame.
+
+Which write slot a beat takes depends on the queue. We only promise that a
+beat accepted at the pins at least 175 cycles (7 frames) before the first read slot of a
+frame has been written before that frame, as long as the stream keeps to one
+beat per bank and frame on average (see the integration notes). The lane
+keeps, for each of its channels, the number of beats of the current line that
+it has written. The count is cleared in cycle ``R(0, 0)`` of every line, set
+to 1 by the write of a marked beat, and set to ``b + 1`` by the write of beat
+``b`` only while it is not zero, so beats of the old line still queued at a
+line start do not count.
+
+Focus generator
+~~~~~~~~~~~~~~~
+
+Each channel has an incremental, divide-free focus term ``F`` in eighth
+samples. Let ``Y`` be the channel's focus start value (``FOCUS_START``, the
+element's one-way distance from the beam axis, in eighth samples) and
+``a(n) = 4 max(k(n), 0)``. In frame ``n``, ``F`` is the smallest
+non-negative integer with::
+
+    (F + a)^2 >= a^2 + Y^2
+
+so ``F = ceil(sqrt(a^2 + Y^2)) - a``, the receive delay of an element at
+lateral distance ``Y`` for an echo from depth ``a`` (both in eighth samples),
+rounded up. At the line start ``F = Y``. Between frames ``a`` grows by at most
+4, and ``F`` then falls by at most 4 (the steepest slope of half a sample per
+sample time), so the generator needs no division and never lags.
+
+The generator keeps ``F`` and the error term ``E = F^2 + 2aF - Y^2``, which
+is never negative and is zero at the start. When ``a`` grows by 4, ``E``
+grows by ``8F``. Then, up to four times, ``F`` is decremented as long as
+``F > 0`` and ``E - (2F + 2a - 1) >= 0``, with ``E`` reduced by that amount.
+``E`` stays below ``2^19``. Each lane runs the four channels of its bank in
+turn on one adder, in at most 20 cycles of a frame.
+
+Delay, read index and masks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The total delay of channel ``c`` for beam ``b`` in frame ``n`` is the 13-bit
+signed sum::
+
+    d = 8 D0 - F(c) + S(b, c)
+
+where ``S`` is the steering offset of the pair (``STEER``, 12-bit signed,
+eighth samples). With ``D0 <= 255``, ``F <= 2047`` and ``S`` in
+[-2048, 2047] the sum lies in [-4095, 4087], so it is formed without
+truncation. The pair reads the line-relative position, in eighth samples::
+
+    p = 8 (n - L) - d,   i = p >> 3 (floor),   f = p & 7
+
+that is samples ``i`` and ``i + 1`` of beat ``w = i >> 2``, at positions
+``q = i & 3`` and ``q + 1`` of word ``64 c + (w mod 64)``.
+
+The pair is masked, and its slot left idle, when any of these holds:
+
+- it is outside the aperture, or its bank has not been refreshed since the
+  line start (see below);
+- ``d < 0`` or ``d > 1879`` (outside the delay window);
+- ``i < 0`` (before the line's sample 0);
+- ``n = 16383``;
+- beat ``w`` has not been written yet (``w`` is not below the channel's
+  written count). This case also sets ``STATUS.UNDERRUN``.
+
+The delay window follows from the history. At the reads of frame ``n`` the
+newest beat that can have been written is ``(n - 5) div 4``, and beat ``w``
+is overwritten by beat ``w + 64``, so every word with ``i >= n - 253`` is
+intact. ``L + 235 = 251`` leaves two samples of margin. ``L = 16`` covers the
+beat's own length (samples up to ``4w + 4``), the transport from the
+deserializer and up to seven frames in the skid buffer and write queue.
+
+Interpolation
+~~~~~~~~~~~~~
+
+With samples ``s0 = sample i`` and ``s1 = sample i + 1``, the lane forms
+``v = 8 s0 + f (s1 - s0)``, which is eight times ``((8 - f) s0 + f s1) / 8``,
+and rounds it to 13 bits with one fractional bit, to nearest and ties to
+even::
+
+    x = round_half_even(v / 4)
+
+``x`` lies in [-4096, 4094], in units of half a sample step.
+
+Aperture and window
+~~~~~~~~~~~~~~~~~~~
+
+Each beam ``b`` has an origin ``O_b`` (``ORIGIN``, unsigned 7.8, element
+units). All beams share a start half-width ``HMIN`` (``APERTURE_MIN``,
+unsigned 8.8) and a growth ``G`` (``APERTURE_GROWTH``, unsigned 0.12,
+elements per frame), which sets the F-number: ``G = c T / (4 F# pitch)``.
+In frame ``n`` the half-width, in 8.12, and the clipped edges, in 8.8, are::
+
+    h  = min(16 HMIN + G max(k(n), 0), 2^20 - 1)
+    hw = h >> 4
+    lo = max(O_b - hw, 0),  hi = min(O_b + hw, 127 * 256)
+
+The element of channel ``c`` has the global index ``e = ELEMENT_BASE + c``,
+and ``E = 256 e``. The pair is inside the aperture when ``e <= 127`` and
+``lo <= E <= hi``. Its window address spans the clipped aperture::
+
+    W    = hi - lo
+    R    = floor(2^24 / max(W, 256))
+    addr = min(127, ((E - lo) R) >> 17)
+
+and its weight is point ``addr`` of the window, or 0 outside the aperture.
+The reciprocal ``R`` is formed once a frame for each beam by a serial
+divider. The division is not on the delay path.
+
+The weight engine refreshes the 16 pairs of bank ``g`` in line frame ``n``
+for every ``n >= 1`` with ``n mod 8 = g``. It evaluates the aperture of frame
+``n + 1`` and reads one window word for each pair, and the new inside bits
+and weights apply to the reads of frame ``n + 1`` and after, until the next
+refresh of that bank. Frame 0 refreshes nothing. The line start clears every
+inside bit, so no pair uses the aperture or weight of the previous line, and
+bank ``g`` joins the sum from frame ``g + 1`` (bank 0 from frame 9).
+With ``L = 16`` no pair can be read before frame 16, so nothing is lost.
+
+The window memory holds points ``2j`` (bits 11:0) and ``2j + 1`` (bits 23:12)
+in word ``j``. APB reads and writes single points, and a write is a
+read-modify-write of its word, done in slots that the engine leaves free.
+A write during a line takes effect at the next refresh of each pair. Which
+pairs of the current line see it is free.
+
+Apodization, reduction and cascade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The weight registers of all 128 pairs and the eight 13x12 multipliers sit in
+``rbf_apodize`` at the corner. The product ``x w`` of an unmasked pair is a
+25-bit signed number, kept at full width. In every slot the eight lanes work
+on the same beam, so one 8-input adder tree (``rbf_reduce``), shared in time,
+adds the products of the slot (a masked pair adds 0), and one 32-bit
+accumulator sums the four slots of a beam. The beam sum is thus::
+
+    sum(b, n) = sum over the unmasked pairs (b, c) of x(b, c) w(b, c)
+
+``rbf_cascade`` registers ``psum_in`` at the pins in every cycle and takes it
+only in the cycle in which the beam due in that slot expects it. If
+``psum_in_valid`` is low then, or ``psum_in_beam`` differs from the beam or is
+not below ``NUM_BEAMS``, the slice sends its own sum and sets
+``STATUS.CASCADE_MISS``. A head slice (``CONTROL.HEAD``) ignores ``psum_in``
+and never sets the bit. The slice never waits, so both latencies are fixed.
+``psum_out_data`` is the 32-bit sum of the upstream and the local sum, and
+``psum_out_data`` and ``psum_out_beam`` are zero in every cycle in which
+``psum_out_valid`` is low.
+
+Arithmetic
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Sample
+     - 12-bit two's complement
+   * - Focus term ``F``, start ``Y``
+     - 11-bit unsigned, eighth samples
+   * - Steering offset ``S``
+     - 12-bit signed, eighth samples
+   * - Total delay ``d``
+     - 13-bit signed, eighth samples
+   * - Interpolated sample ``x``
+     - 13-bit signed, one fractional bit, nearest even
+   * - Weight ``w``
+     - unsigned 0.12
+   * - Product
+     - 25-bit signed, magnitude at most 4096 x 4095
+   * - Beam sum, partial sum
+     - 32-bit signed
+
+The largest product magnitude is 16,773,120, so 128 of them lie within
+-2,146,959,360 and +2,145,911,040 (from ``-4096 x 4095`` and
+``4094 x 4095``), inside the 32-bit range, and no sum along the cascade can
+overflow.
+
+Fixed latencies
+---------------
+
+Cycle ``R`` is the cycle in which a bank sees the read address of a pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - R
+     - address and chip enable at the bank
+   * - R+1
+     - access (218 ps, 240 ps with the 10% derate of the typical-only view),
+       pair select, difference
+   * - R+2
+     - interpolation and rounding
+   * - R+3
+     - crossing to the corner
+   * - R+4
+     - apodization multiply
+   * - R+5, R+6
+     - adder tree
+   * - R+7
+     - accumulate (the single-cycle 32-bit loop)
+   * - R+8
+     - cascade add with the registered upstream sum
+   * - R+9
+     - ``psum_out`` at the port
+
+The sum of beam ``b`` of frame ``n`` is at the port in cycle
+``R(n, 4b + 3) + 9 = t + O + 25 n + 4 b + 22``: 9 cycles after the beam's
+last read and 12 after its first, against the limit of 13. The upstream sum
+is due at the ``psum_in`` pins two cycles earlier, so the partial sum takes
+2 cycles from in to out, against 4, and each slice's frame offset is 2 cycles
+times its position in the cascade. In the sustained four-beam workload
+``psum_out`` carries one beam every four cycles, four per frame.
+
+Control
+-------
+
+Per-line parameters
+~~~~~~~~~~~~~~~~~~~
+
+``FOCUS_START``, ``STEER``, ``ORIGIN``, ``COMMON_DELAY``, ``APERTURE_MIN`` and
+``APERTURE_GROWTH`` are written into a shadow set. Writing 1 to
+``COMMIT.PENDING`` arms the copy: at the next ``line_start`` the shadow set
+is copied to the active set and the bit is cleared. A ``line_start`` with the
+bit clear keeps the active set, so a line start in the middle of an update
+never activates a half-written set. Reads return the shadow set.
+``CONTROL`` and ``ELEMENT_BASE`` act directly. ``CONTROL.OFFSET`` is sampled
+at each ``line_start``, and ``ELEMENT_BASE`` should only change between
+lines, because which refreshes see a change during a line is free.
+
+Register access
+~~~~~~~~~~~~~~~
+
+``apb_clk`` clocks only the APB slave and its half of the handshake. An
+access is passed to the ``clk`` domain by a request toggle, and answered by
+an acknowledge toggle, each through a two-flop synchronizer. The address,
+write data, read data and error bit are held steady while the toggles that
+qualify them are in flight. The registers live in the ``clk`` domain.
+
+Resets
+------
+
+Each reset is synchronized into its own domain, and the logic uses
+synchronous reset on control state only, since the kit's scan flops have no
+asynchronous reset. The core reset synchronizer has three stages, so the
+stage that clears ``s_axis_tready`` and ``psum_out_valid`` has passed through
+two flops even when the first one goes metastable. Those two port registers
+are cleared from the second stage, so they go low in the same cycle as the
+logic enters reset and rise no earlier than the logic leaves it.
+
+A core reset alone (``rst_n`` low):
+
+- clears the queues, the line state, every inside bit, the status bits,
+  ``COMMIT`` and the registers ``CONTROL`` and ``ELEMENT_BASE``;
+- keeps the shadow and active parameter sets and the window memory;
+- holds ``s_axis_tready`` and ``psum_out_valid`` low and ignores ``psum_in``;
+- answers every APB access with ``apb_pslverr`` and no other effect;
+- leaves the handshake toggles as they are: during the reset the core copies
+  the synchronized request into its acknowledge.
+
+After it the slice drops each channel's beats until its marked beat and sends
+nothing until the next ``line_start``.
+
+An APB reset alone (``apb_rst_n`` low) holds ``apb_pready`` low and resets
+the slave. The core keeps running, and an access in flight completes in the
+core. After the reset the slave starts a new access only when the
+synchronized acknowledge equals its request.
+
+Test
+----
+
+Scan has 32 chains, balanced to within one flop and stitched by location
+after the first global placement. ``scan_en`` drives the test enable of every
+clock gate (``rbf_clock_gate``). In the ``shift`` mode both clocks run at
+100 MHz from the tester and are timed together, and a chain that passes from
+the ``apb_clk`` domain to the ``clk`` domain does so through a lockup latch.
+No chain ends on a synchronizer's first stage. The RTL declares the scan
+ports and ties ``scan_out`` low until the chains are stitched.
+
+Physical plan
+-------------
+
+The outline is a 1.6:1 box whose north-east quarter is a notch for the
+front-end deserializer's hard macro. The notch has no rows, a hard placement
+blockage and routing blockages on every layer. Signals use M1 to M7, and M8
+and M9 carry chip power.
+
+- Upper arm (north-west quarter): banks 0 to 3 flush with the north edge,
+  as two pairs facing each other across a logic channel, in orientations R0
+  and MY, so ``rd_out`` faces the lanes below.
+- Lower arm (south-east quarter): banks 4 to 7 flush with the south edge in
+  the same pairs, in MX and R180, so ``rd_out`` faces north.
+- Corner (south-west quarter): apodization, reduction and accumulator at the
+  inner corner of the L, the cascade beside them with ``psum_in`` from the
+  west edge, the sequencer, registers, weight engine and window memory toward
+  the south edge, and the APB slave at the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``s_axis_*``
+     - the notch's inner edges
+   * - ``psum_in_*``
+     - west edge, corner quarter
+   * - ``psum_out_*``
+     - east edge, above the lower-arm banks
+   * - ``apb_*``, ``line_start``, ``clk``, ``rst_n``, ``apb_clk``,
+       ``apb_rst_n``
+     - south edge, corner quarter
+   * - ``scan_*``
+     - north edge of the upper arm
+
+The die follows from the synthesized cell area and the macros at 52% starting
+utilization of the L-shaped core, and no quarter starts above 60%. The
+design is flat, so no timing across a hierarchy is needed.
