@@ -152,7 +152,9 @@ non-negative integer with::
 
 so ``F = ceil(sqrt(a^2 + Y^2)) - a``, the receive delay of an element at
 lateral distance ``Y`` for an echo from depth ``a`` (both in eighth samples),
-rounded up. At the line start ``F = Y``. Between frames ``a`` grows by at most
+rounded up. This is the receive delay of dynamic focusing in a phased
+array (*Solid-State Arrays and Beamformers for Side-Looking Intravascular
+Ultrasonic Imaging*, section 2.4). At the line start ``F = Y``. Between frames ``a`` grows by at most
 4, and ``F`` then falls by at most 4 (the steepest slope of half a sample per
 sample time), so the generator needs no division and never lags.
 
@@ -232,6 +234,9 @@ and ``E = 256 e``. The pair is inside the aperture when ``e <= 127`` and
     addr = min(127, ((E - lo) R) >> 17)
 
 and its weight is point ``addr`` of the window, or 0 outside the aperture.
+Where an array edge clips the aperture, the window is therefore both dilated
+and translated, as described in *Windowing of Wide-Band Ultrasound
+Transducers*, section 3 (Implementation).
 The reciprocal ``R`` is formed once a frame for each beam by a serial
 divider. The division is not on the delay path.
 

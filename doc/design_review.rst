@@ -1,0 +1,126 @@
+Siamang-RBF design review
+=========================
+
+The plan was reviewed twice before design work, by reviewers who had only
+the requirements and the plan. They worked concrete cases through it and
+reported only faults that they could show. The first review gave R1 to R12,
+the second S1 to S3. Every fix is folded into the specification. The last
+column names the bench run, assertion or flow check that covers the case.
+Bench runs are named after their ``+test=`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Beat index restarted at the first beat after ``line_start``, so in
+       plain channel order half the channels took the next round as sample
+       0 and were 4 samples off for the whole line.
+     - high
+     - TDATA bit 60 marks each channel's first beat of a line, and the beat
+       index restarts only there.
+     - ``plain_order`` (round across ``line_start``, a beat held across it
+       by backpressure, coherent point target)
+   * - R2
+     - One write slot per frame with one beat per frame: a cut frame or a
+       burst after reset left a backlog that never drained.
+     - high
+     - Line starts on the frame grid, writes in slots 16 to 24 up to
+       ``17 - reads``, five-beat queues, beats before the marked beat
+       dropped.
+     - ``multiline`` (off-grid line start), bank-busy and queue assertions
+       in every run, ``core_reset``
+   * - R3
+     - Bank 7's pairs used the previous line's inside bits and weights for
+       up to 8 frames.
+     - medium
+     - ``line_start`` clears every inside bit; a pair is masked until its
+       bank's first refresh.
+     - ``first_frames`` (previous aperture fully open)
+   * - R4
+     - Two optional stages on the bank path gave 14 cycles against 13.
+     - high
+     - One spare stage in total; none used. Read to output is 9 cycles
+       from the last read, 12 from the first.
+     - latency assertion in the RTL, ``FIGURE psum_latency_cycles`` in
+       ``workload``
+   * - R5
+     - The history mask followed the write cadence and toggled pairs at
+       delay 251 on and off at 10 MHz.
+     - medium
+     - Read index ``n - L - delay`` with fixed ``L`` and a fixed delay
+       window; a missing sample is masked and sets ``UNDERRUN``.
+     - ``delay_window`` (window ends, stream delayed past ``L``)
+   * - R6
+     - Next-line parameters landed mid-line at frames set by the
+       ``apb_clk`` phase.
+     - medium
+     - Shadow set copied at ``line_start``; window writes during a line are
+       order-free by specification.
+     - ``shadow_update``
+   * - R7
+     - A reset of one domain toggled the APB handshake and replayed or
+       invented an access.
+     - high
+     - No reset changes a toggle; the core acknowledges with an error during
+       its reset; the slave starts only when acknowledge equals request.
+     - ``core_reset``, ``apb_reset``
+   * - R8
+     - ``s_axis_tready`` was high in the first cycle of a core reset and
+       lost a beat.
+     - medium
+     - ``s_axis_tready`` and ``psum_out_valid`` are cleared from the
+       second synchronizer stage.
+     - port assertion in ``core_reset``
+   * - R9
+     - The cascade waited for a late upstream sum, and a missing one stalled
+       the beam in every later slice.
+     - high
+     - ``psum_in`` is taken only in its due cycle; otherwise the own sum is
+       sent and ``CASCADE_MISS`` is set.
+     - ``cascade_faults``, ``head``
+   * - R10
+     - An unsigned delay wrapped a negative steering offset and read a
+       stale or recent sample.
+     - high
+     - 13-bit signed total, masked outside the window before truncation.
+     - ``delay_window``
+   * - R11
+     - The arms started near 70% density and the corner near 20%.
+     - high
+     - Weights and multipliers moved to the corner; density budgeted per
+       quarter, none above 60%.
+     - floorplan check at every placement
+   * - R12
+     - Lower-arm read pins faced the die edge in R0 or MY.
+     - low
+     - Lower arm in MX and R180.
+     - floorplan check (macro orientations)
+   * - S1
+     - Focus and aperture, restarted at frame 0, were evaluated for the
+       output frame instead of the echo time of the sample read, so an
+       element 100 samples off axis was read 5 samples early.
+     - high
+     - Both advance with the depth count ``k = n - L - D0`` and hold their
+       start values until it passes zero; one ``D0`` for every slice.
+     - ``plain_order`` point target at depth, model's focus term
+   * - S2
+     - A line start during a parameter update activated a half-written set
+       without any status.
+     - high
+     - ``COMMIT.PENDING``, written last; the copy happens only when it is
+       set, and clears it.
+     - ``shadow_update`` (line start in mid-update without commit)
+   * - S3
+     - The stage before the last of a two-flop reset synchronizer can be
+       metastable, so ``s_axis_tready`` could rise while the logic was
+       still in reset.
+     - medium
+     - Three flops: a two-stage synchronizer whose second stage loads the
+       port registers and a third register that resets the logic.
+     - reset crossing check (two stages) in sign-off, netlist structure
