@@ -301,5 +301,6 @@ Requests that meet
    * - APB access during an APB reset
      - ``apb_pready`` stays low; the access must be started again
    * - core reset during an APB access
-     - the access completes, with ``apb_pslverr`` if the core was in reset
-       when it took the request
+     - the access completes; if the core reset comes before the core has
+       answered, it completes with ``apb_pslverr`` and whether its write
+       took effect is free (a window read-modify-write may be lost)
