@@ -29,11 +29,11 @@ set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQ* DFFASRHQN* DHL
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+set_reset_inputs {rst_n apb_rst_n}
 
 # A choice whose arms agree gives that value in a four-state simulation of the RTL even while its select is still
 # unknown after reset. Build the netlist so that its own simulation shows the same values.
 set_design_rules -needed_arms
-set_reset_inputs {rst_n apb_rst_n}
 
 # DESIGN
 read_rtl -top siamang_rbf -ignore_assertions $rtl_files

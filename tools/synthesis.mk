@@ -7,15 +7,18 @@ SYNTH_NETLIST := $(SYNTH_DIR)/siamang_rbf.v
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_SDC := constraints/func.sdc
 SYNTH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INPUTS := design.json $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_SCRIPT)
+SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS := $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2*.lib*) \
+    $(SYNTH_LIB_DIR)/fakeram_256x64.lib $(SYNTH_LIB_DIR)/fakeram7_64x28.lib
+SYNTH_INPUTS := $(SYNTH_RTL) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(SYNTH_LIBS)
 SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
 
 .PHONY: synth synth-inputs equiv
 
 synth: $(SYNTH_NETLIST)
 
-# The stamp is rewritten only when the tool version or an input's content changes, so a touched file alone does not
-# start a new synthesis.
+# The stamp is rewritten only when the tool version, the list of inputs or the content of one (Liberty included)
+# changes, so a touched file or an edit of the bench's part of design.json does not start a new synthesis.
 $(SYNTH_STAMP): synth-inputs
 	@mkdir -p $(@D)
 	@{ $(GATESYN) --version; sha256sum $(SYNTH_INPUTS); } > $@.new
@@ -32,27 +35,28 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 # make equiv NETLIST=path proves any netlist of the slice, the synthesized one by default, against the RTL. The checker
 # refuses paths through a link and inputs in its working folder, so it runs in the real folder with its inputs in in/.
 # scan_out is taken off both sides, since the RTL ties it low and a stitched netlist drives it from the chains.
+# The proof leans on the stages of the synthesis that the netlist came from, and with another run's stages it can stay
+# open, so EQUIV_HINTS must name that run's folder.
 EQUIV_DIR := build/eqcheck
 EQUIV_NETLIST = $(or $(NETLIST),$(SYNTH_NETLIST))
-EQUIV_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*) \
-    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x28.lib
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_WALL_S ?= 3600
 comma := ,
 
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --ignore-assertions --remove-port scan_out \
+	$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --ignore-assertions --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@perl -0pe 's/^(module\s+$(SYNTH_TOP)\s*\([^;]*?)\s*,\s*scan_out\b/$$1/m;' \
 	    -e 's/\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;/wire $$1scan_out;/' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
-	@if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages; fi
+	@if [ -d $(EQUIV_HINTS) ]; then cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages; fi
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(SYNTH_TOP)'"; \
 	  echo "verilog_design2_top: '$(SYNTH_TOP)'"; \
-	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
