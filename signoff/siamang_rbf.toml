@@ -42,3 +42,26 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-stage synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets high in shift, and the chains pass the synchronizer stages as plain shift flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_toggle", "u_regs.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the register handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_address", "u_apb.request_data", "u_regs.response_data", "u_regs.response_error"]
+reason = "access words held steady while the toggle that qualifies them is in flight"
