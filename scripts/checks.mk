@@ -1,0 +1,76 @@
+# OWN CHECKS
+include tools/sim.mk
+
+CHECK_DIR := build/scripts
+PYTHON ?= python3
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_MODELS := $(CHECK_DIR)/cells/asap7_cells.v tb/models/fakeram_256x64.sv tb/models/fakeram7_64x28.sv
+
+FANOUT_DB ?= build/pnr/7_final.odb
+VT_DESIGN ?= build/pnr/final.def
+UTIL_DB ?= build/pnr/4_place.odb
+UTIL_QUARTER_LIMIT ?=
+BALANCE_DB ?= build/pnr/7_final.odb
+BALANCE_CLOCK_TREE ?= 1
+BALANCE_SPEF ?= build/pnr/7_final_slow.spef
+CLOCK_DEF ?= build/pnr/final.def
+CLOCK_SPEF ?= build/pnr/7_final_slow.spef
+LATENCY_NETLIST ?= build/pnr/final.v
+FOUR_STATE_NETLIST ?= build/syn/siamang_rbf.v
+SCAN_NETLIST ?= build/pnr/final.v
+
+.PHONY: checks check-fanout check-vt check-util check-balance check-clock check-latency check-four-state check-scan
+
+checks: check-fanout check-vt check-util check-balance check-clock check-latency check-four-state check-scan
+
+# LOG AND VERDICT
+# A simulation writes its own log as NAME.sim beside the check's NAME.log.
+define run_check
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/$(2).sim
+	@status=0; $(1) > $(CHECK_DIR)/$(2).log 2>&1 || status=1; \
+	  grep -h -E '$(3)|^(PASS|FAIL)$$' $(CHECK_DIR)/$(2).log $$(ls $(CHECK_DIR)/$(2).sim 2>/dev/null); \
+	  if [ $$status -ne 0 ]; then echo "$(2): failed, see $(CHECK_DIR)/$(2).log"; fi; exit $$status
+endef
+
+check-fanout check-util check-balance check-clock: ROUTER_THREADS = 2
+
+# NETLIST AND DATABASE CHECKS
+check-fanout: $(FANOUT_DB)
+	$(call run_check,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$< $(ROUTER_RUN) scripts/fanout_check.tcl,fanout,^Fanout:)
+
+check-vt: $(VT_DESIGN)
+	$(call run_check,$(PYTHON) scripts/vt_share.py $<,vt_share,^VT share:)
+
+check-util: $(UTIL_DB)
+	$(call run_check,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$< UTILIZATION_QUARTER_LIMIT=$(UTIL_QUARTER_LIMIT) \
+	  $(ROUTER_RUN) scripts/utilization.tcl,utilization,^Utilization:)
+
+check-balance: $(BALANCE_DB)
+	$(call run_check,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$< CHECK_CLOCK_TREE=$(BALANCE_CLOCK_TREE) \
+	  CHECK_SPEF=$(BALANCE_SPEF) $(ROUTER_RUN) scripts/stage_balance.tcl,stage_balance,^Balance:)
+
+check-clock: $(CLOCK_DEF)
+	$(call run_check,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DEF=$< CHECK_SPEF=$(CLOCK_SPEF) \
+	  $(ROUTER_RUN) scripts/clock_tree.tcl,clock_tree,^Clock tree:)
+
+# SIMULATIONS
+$(CHECK_DIR)/cells/asap7_cells.v: scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py $@
+
+check-four-state: $(FOUR_STATE_NETLIST) $(CHECK_MODELS)
+	$(call run_check,$(SIMULATE) four_state_reset_tb $(CHECK_DIR)/four_state_rtl.sim $(CHECK_MODELS) $(CHECK_RTL) \
+	  tests/four_state_reset_tb.sv,four_state_rtl,^four-state:|ERROR)
+	$(call run_check,$(SIMULATE) four_state_reset_tb $(CHECK_DIR)/four_state_netlist.sim $(CHECK_MODELS) $< \
+	  tests/four_state_reset_tb.sv,four_state_netlist,^four-state:|ERROR)
+
+# The latency run starts from a random state, and its log is judged afterwards.
+check-latency: $(LATENCY_NETLIST) $(CHECK_MODELS)
+	$(call run_check,$(SIMULATE_RANDOM) latency_tb $(CHECK_DIR)/latency.sim $(CHECK_MODELS) $< tests/latency_tb.sv \
+	  && $(PYTHON) scripts/latency_check $(CHECK_DIR)/latency.sim,latency,^Latency:)
+
+check-scan: $(SCAN_NETLIST) $(CHECK_MODELS)
+	$(call run_check,$(PYTHON) scripts/scan_chains.py $< $(CHECK_DIR)/scan_chains.txt,scan_chains,^Scan chains: [0-9]|broken|differ|no chain)
+	$(call run_check,$(SIMULATE) scan_shift_tb $(CHECK_DIR)/scan_shift.sim $(CHECK_MODELS) $< tests/scan_shift_tb.sv \
+	  +chains=$(CHECK_DIR)/scan_chains.txt,scan_shift,^scan shift:|ERROR)

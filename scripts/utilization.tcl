@@ -1,0 +1,106 @@
+source [file dirname [info script]]/load_design.tcl
+
+# NOTCH
+# The notch is the hard placement blockage that holds the north-east corner of
+# the core box.
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set notch {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage getMaxDensity] > 0 || [$blockage isSoft]} {
+    continue
+  }
+  if {[um [$box xMax]] >= $core_x1 && [um [$box yMax]] >= $core_y1 &&
+      [um [$box xMin]] < $core_x1 && [um [$box yMin]] < $core_y1} {
+    set notch [list [expr {max([um [$box xMin]], $core_x0)}] [expr {max([um [$box yMin]], $core_y0)}]]
+  }
+}
+if {$notch eq {}} {
+  puts "Utilization: no notch blockage at the north-east corner of the core"
+  puts FAIL
+  exit 1
+}
+lassign $notch mid_x mid_y
+
+set quarters [list \
+  north-west $core_x0 $mid_y $mid_x $core_y1 \
+  south-west $core_x0 $core_y0 $mid_x $mid_y \
+  south-east $mid_x $core_y0 $core_x1 $mid_y]
+
+# AREAS
+# Every instance counts but fill and decap. A placed one counts in each quarter
+# by the part of it that lies there.
+proc overlap {box x0 y0 x1 y1} {
+  set width [expr {min([um [$box xMax]], $x1) - max([um [$box xMin]], $x0)}]
+  set height [expr {min([um [$box yMax]], $y1) - max([um [$box yMin]], $y0)}]
+  return [expr {$width > 0 && $height > 0 ? $width * $height : 0.0}]
+}
+
+array set cells {}
+array set macros {}
+foreach {name x0 y0 x1 y1} $quarters {
+  set cells($name) 0.0
+  set macros($name) 0.0
+}
+set total_cells 0.0
+set total_macros 0.0
+set unplaced 0
+set unplaced_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set kind [expr {[$master isBlock] ? "macros" : "cells"}]
+  if {$kind eq "macros"} {
+    set total_macros [expr {$total_macros + $area}]
+  } else {
+    set total_cells [expr {$total_cells + $area}]
+  }
+  if {![$inst isPlaced]} {
+    incr unplaced
+    set unplaced_area [expr {$unplaced_area + $area}]
+    continue
+  }
+  set box [$inst getBBox]
+  foreach {name x0 y0 x1 y1} $quarters {
+    set ${kind}($name) [expr {[set ${kind}($name)] + [overlap $box $x0 $y0 $x1 $y1]}]
+  }
+}
+
+# REPORT
+set limit [expr {[info exists ::env(UTILIZATION_QUARTER_LIMIT)] ? $::env(UTILIZATION_QUARTER_LIMIT) : ""}]
+puts [format "Utilization: %-11s %10s %10s %10s %8s" part area_um2 cells_um2 macros_um2 percent]
+set over {}
+set l_area 0.0
+foreach {name x0 y0 x1 y1} $quarters {
+  set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  set l_area [expr {$l_area + $area}]
+  set percent [expr {100 * ($cells($name) + $macros($name)) / $area}]
+  puts [format "Utilization: %-11s %10.1f %10.1f %10.1f %8.1f" $name $area $cells($name) $macros($name) $percent]
+  if {$limit ne "" && $percent > $limit} {
+    lappend over $name
+  }
+}
+puts [format "Utilization: %-11s %10.1f %10.1f %10.1f %8.1f" L-core $l_area $total_cells $total_macros \
+  [expr {100 * ($total_cells + $total_macros) / $l_area}]]
+if {$unplaced > 0} {
+  puts [format "Utilization: %d instances of %.1f um2 are not placed, so the quarters leave them out" \
+    $unplaced $unplaced_area]
+}
+if {$limit eq ""} {
+  puts "Utilization: no quarter limit asked for"
+  exit 0
+}
+if {[llength $over] > 0} {
+  puts "Utilization: above $limit % in [join $over {, }]"
+  puts FAIL
+  exit 1
+}
+puts "Utilization: every quarter within $limit %"
+puts PASS
