@@ -29,9 +29,11 @@
     "top": "siamang_rbf_tb",
     "files": ["tb/rbf_model.sv", "tb/siamang_rbf_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": ["+test=workload", "+test=head", "+test=plain", "+test=multiline",
+                 "+test=first_frames", "+test=steer_window", "+test=commit", "+test=core_reset",
+                 "+test=apb_reset", "+test=cascade_faults", "+test=backpressure", "+test=registers"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
