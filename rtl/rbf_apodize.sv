@@ -23,7 +23,9 @@ module rbf_apodize
   // adder tree needs no mask of its own.
   logic                          pair_valid [NUM_BANKS];
   logic signed [INTERP_BITS-1:0] sample [NUM_BANKS];
+  logic signed [INTERP_BITS-1:0] sample_copy [NUM_BANKS];      // copy for the upper weight bits
   logic [WEIGHT_BITS-1:0]        sample_weight [NUM_BANKS];
+  logic [WEIGHT_BITS-1:0]        sample_weight_copy [NUM_BANKS]; // copy for the upper sample bits
   logic [NUM_BANKS-1:0]          sample_valid;
   logic                          sample_slot_valid;
   logic [3:0]                    sample_slot;
@@ -56,8 +58,10 @@ module rbf_apodize
     end
 
     always_ff @(posedge clk) begin
-      sample[g]        <= x_data[g] & {INTERP_BITS{pair_valid[g]}};
-      sample_weight[g] <= weight_select & {WEIGHT_BITS{pair_valid[g]}};
+      sample[g]             <= x_data[g] & {INTERP_BITS{pair_valid[g]}};
+      sample_copy[g]        <= x_data[g] & {INTERP_BITS{pair_valid[g]}};
+      sample_weight[g]      <= weight_select & {WEIGHT_BITS{pair_valid[g]}};
+      sample_weight_copy[g] <= weight_select & {WEIGHT_BITS{pair_valid[g]}};
     end
   end
 
@@ -78,10 +82,31 @@ module rbf_apodize
   end
 
   // MULTIPLY
+
+  // The multiply is taken as four partial products of the low and high
+  // sample and weight bits, each operand half coming from its own copy, which
+  // halves the load on every operand bit.
+  localparam int SAMPLE_LOW = 7;
+  localparam int WEIGHT_LOW = WEIGHT_BITS / 2;
+
   logic signed [PRODUCT_BITS-1:0] product [NUM_BANKS];
 
   for (genvar g = 0; g < NUM_BANKS; g++) begin : g_multiply
-    assign product[g] = sample[g] * $signed({1'b0, sample_weight[g]});
+    logic [SAMPLE_LOW+WEIGHT_LOW-1:0]                 low_low;
+    logic [SAMPLE_LOW+WEIGHT_LOW-1:0]                 low_high;
+    logic signed [INTERP_BITS-SAMPLE_LOW+WEIGHT_LOW:0] high_low;
+    logic signed [INTERP_BITS-SAMPLE_LOW+WEIGHT_LOW:0] high_high;
+
+    assign low_low   = sample[g][SAMPLE_LOW-1:0] * sample_weight[g][WEIGHT_LOW-1:0];
+    assign low_high  = sample_copy[g][SAMPLE_LOW-1:0] * sample_weight[g][WEIGHT_BITS-1:WEIGHT_LOW];
+    assign high_low  = $signed(sample[g][INTERP_BITS-1:SAMPLE_LOW])
+                     * $signed({1'b0, sample_weight_copy[g][WEIGHT_LOW-1:0]});
+    assign high_high = $signed(sample_copy[g][INTERP_BITS-1:SAMPLE_LOW])
+                     * $signed({1'b0, sample_weight_copy[g][WEIGHT_BITS-1:WEIGHT_LOW]});
+    assign product[g] = $signed(PRODUCT_BITS'(low_low))
+                      + $signed(PRODUCT_BITS'(low_high) << WEIGHT_LOW)
+                      + (PRODUCT_BITS'(high_low) <<< SAMPLE_LOW)
+                      + (PRODUCT_BITS'(high_high) <<< (SAMPLE_LOW + WEIGHT_LOW));
 
     always_ff @(posedge clk) begin
       product_data[g] <= product[g];

@@ -24,9 +24,12 @@ module rbf_ingress
   localparam logic [BEAT_BITS-1:0] BEAT_LAST = '1;
 
   // SKID BUFFER
+  localparam int SELECT_GROUPS = 9;      // four of 15 data bits, four of 8 channel bits, tag and mark
+
   logic                    accept;
   logic                    main_valid;
-  logic [60:0]             main_data;
+  logic [3:0]              main_marked;    // copies for the beat, the next count, channels 0 to 15 and 16 to 31
+  logic [59:0]             main_data;
   logic [4:0]              main_dest;
   logic [NUM_CHANNELS-1:0] main_hot;
   logic                    spare_valid;
@@ -37,6 +40,10 @@ module rbf_ingress
   logic                    main_pop;
   logic                    main_load;
   logic                    spare_next;
+  logic [SELECT_GROUPS-1:0] take_spare;   // copies of spare_valid, one per main group
+  logic [SELECT_GROUPS-1:0] take_pins;    // their complements
+  logic                    main_clk;
+  logic                    spare_clk;
 
   assign accept = s_axis_tvalid && s_axis_tready;
 
@@ -53,31 +60,51 @@ module rbf_ingress
     if (rst) begin
       main_valid  <= 1'b0;
       spare_valid <= 1'b0;
+      take_spare  <= '0;
+      take_pins   <= '1;
     end else begin
       if (main_load) begin
         main_valid <= spare_valid || accept;
       end
       spare_valid <= spare_next;
+      take_spare  <= {SELECT_GROUPS{spare_next}};
+      take_pins   <= {SELECT_GROUPS{!spare_next}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_load) begin
-      if (spare_valid) begin
-        main_data <= spare_data;
-        main_dest <= spare_dest;
-        main_hot  <= spare_hot;
-      end else begin
-        main_data <= s_axis_tdata[60:0];
-        main_dest <= s_axis_tdest;
-        main_hot  <= pin_hot;
-      end
+  // The main and spare registers each share one enable, so they are clocked
+  // through gates, and the main source is chosen by the select copies.
+  rbf_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_load),
+    .test_enable (test_enable),
+    .gated_clk   (main_clk)
+  );
+
+  rbf_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (!spare_valid),
+    .test_enable (test_enable),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      main_data[15*k +: 15] <= (spare_data[15*k +: 15] & {15{take_spare[k]}})
+                             | (s_axis_tdata[15*k +: 15] & {15{take_pins[k]}});
     end
-    if (!spare_valid) begin
-      spare_data <= s_axis_tdata[60:0];
-      spare_dest <= s_axis_tdest;
-      spare_hot  <= pin_hot;
+    for (int k = 0; k < 4; k++) begin
+      main_hot[8*k +: 8] <= (spare_hot[8*k +: 8] & {8{take_spare[4+k]}})
+                          | (pin_hot[8*k +: 8] & {8{take_pins[4+k]}});
     end
+    main_dest   <= (spare_dest & {5{take_spare[8]}}) | (s_axis_tdest & {5{take_pins[8]}});
+    main_marked <= {4{(spare_data[60] & take_spare[8]) | (s_axis_tdata[60] & take_pins[8])}};
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= s_axis_tdata[60:0];
+    spare_dest <= s_axis_tdest;
+    spare_hot  <= pin_hot;
   end
 
   // The ready flop loads from the second reset stage, so it falls together
@@ -89,15 +116,12 @@ module rbf_ingress
   // CHANNEL STATE
   logic [NUM_CHANNELS-1:0] marked_seen;
   logic [BEAT_BITS-1:0]    beat_count [NUM_CHANNELS];
-  logic                    main_marked;
   logic                    main_seen;
   logic [BEAT_BITS-1:0]    main_count;
   logic [BEAT_BITS-1:0]    main_beat;
   logic [BEAT_BITS-1:0]    count_next;
   logic                    main_drop;
   logic                    main_take;
-
-  assign main_marked = main_data[60];
 
   always_comb begin
     main_seen  = 1'b0;
@@ -108,9 +132,11 @@ module rbf_ingress
     end
   end
 
-  assign main_beat  = main_marked ? '0 : main_count;
-  assign count_next = (main_beat == BEAT_LAST) ? BEAT_LAST : main_beat + 1'b1;
-  assign main_drop  = !main_marked && !main_seen;
+  assign main_beat  = main_marked[0] ? '0 : main_count;
+  assign count_next = main_marked[1] ? BEAT_BITS'(1)
+                    : (main_count == BEAT_LAST) ? BEAT_LAST
+                    : main_count + 1'b1;
+  assign main_drop  = !main_marked[0] && !main_seen;
   assign main_take  = main_valid && main_pop;
 
   always_ff @(posedge clk) begin
@@ -118,7 +144,7 @@ module rbf_ingress
       marked_seen <= '0;
     end else begin
       for (int c = 0; c < NUM_CHANNELS; c++) begin
-        if (main_take && main_hot[c] && main_marked) begin
+        if (main_take && main_hot[c] && main_marked[2 + c / 16]) begin
           marked_seen[c] <= 1'b1;
         end
       end
@@ -135,13 +161,15 @@ module rbf_ingress
 
   // ARM STAGES
 
-  // One stage register per arm halves the load on the sample bits, since each
-  // copy feeds only the twenty queue entries of its own arm.
+  // One stage register per arm, and its beat held in one copy per pair of
+  // banks, so that each copy feeds only the ten queue entries of its pair.
+  localparam int PAIRS = NUM_BANKS / 2;
+
   logic [ARMS-1:0]      stage_valid;
   logic [1:0]           stage_bank    [ARMS];
-  logic [1:0]           stage_channel [ARMS];
-  logic [BEAT_BITS-1:0] stage_beat    [ARMS];
-  logic [59:0]          stage_samples [ARMS];
+  logic [1:0]           stage_channel [PAIRS];
+  logic [BEAT_BITS-1:0] stage_beat    [PAIRS];
+  logic [59:0]          stage_samples [PAIRS];
   logic [ARMS-1:0]      stage_push;
   logic [ARMS-1:0]      stage_free;
   logic [ARMS-1:0]      stage_load;
@@ -174,14 +202,33 @@ module rbf_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < ARMS; a++) begin
-      if (stage_load[a]) begin
-        stage_bank[a]    <= main_dest[3:2];
-        stage_channel[a] <= main_dest[1:0];
-        stage_beat[a]    <= main_beat;
-        stage_samples[a] <= main_data[59:0];
-      end
+  for (genvar a = 0; a < ARMS; a++) begin : g_stage
+    logic                 stage_clk;
+    logic [1:0]           bank;
+    logic [1:0]           channel [2];
+    logic [BEAT_BITS-1:0] beat    [2];
+    logic [59:0]          samples [2];
+
+    rbf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[a]),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      bank    <= main_dest[3:2];
+      channel <= '{2{main_dest[1:0]}};
+      beat    <= '{2{main_beat}};
+      samples <= '{2{main_data}};
+    end
+
+    assign stage_bank[a] = bank;
+
+    for (genvar h = 0; h < 2; h++) begin : g_pair
+      assign stage_channel[2*a+h] = channel[h];
+      assign stage_beat[2*a+h]    = beat[h];
+      assign stage_samples[2*a+h] = samples[h];
     end
   end
 
@@ -236,9 +283,9 @@ module rbf_ingress
       if (k < QUEUE_DEPTH - 1) begin : g_shift
         always_ff @(posedge entry_clk) begin
           if (take_stage) begin
-            channel <= stage_channel[ARM];
-            beat    <= stage_beat[ARM];
-            samples <= stage_samples[ARM];
+            channel <= stage_channel[g / 2];
+            beat    <= stage_beat[g / 2];
+            samples <= stage_samples[g / 2];
           end else begin
             channel <= entry_channel[k+1];
             beat    <= entry_beat[k+1];
@@ -247,9 +294,9 @@ module rbf_ingress
         end
       end else begin : g_tail
         always_ff @(posedge entry_clk) begin
-          channel <= stage_channel[ARM];
-          beat    <= stage_beat[ARM];
-          samples <= stage_samples[ARM];
+          channel <= stage_channel[g / 2];
+          beat    <= stage_beat[g / 2];
+          samples <= stage_samples[g / 2];
         end
       end
 

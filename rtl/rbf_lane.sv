@@ -55,7 +55,10 @@ module rbf_lane
   // The counter belongs to the select stage, four cycles ahead of the bank.
   logic [SLOT_BITS-1:0]  select_slot;
   logic [READ_SLOTS-1:0] select_onehot;
+  logic [READ_SLOTS-1:0] steer_onehot;                      // copy of select_onehot for the steering select
   logic                  select_first_line;                 // slot 0 of frame 0
+  logic                  focus_load;                        // copy of select_first_line for the focus pass
+  logic [BANK_CHANNELS-1:0] state_load [4];                 // per channel: low and high F bits, low and high E bits
   logic                  running;
   logic                  frame_wrap;
 
@@ -65,6 +68,7 @@ module rbf_lane
     if (rst) begin
       select_slot   <= '0;
       select_onehot <= READ_SLOTS'(1);
+      steer_onehot  <= READ_SLOTS'(1);
       running       <= 1'b0;
     end else begin
       if (restart || frame_wrap) begin
@@ -73,6 +77,7 @@ module rbf_lane
         select_slot <= select_slot + SLOT_BITS'(1);
       end
       select_onehot <= {select_onehot[READ_SLOTS-2:0] & {(READ_SLOTS-1){!restart}}, restart || frame_wrap};
+      steer_onehot  <= {select_onehot[READ_SLOTS-2:0] & {(READ_SLOTS-1){!restart}}, restart || frame_wrap};
       running       <= running || restart;
     end
   end
@@ -80,8 +85,12 @@ module rbf_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       select_first_line <= 1'b0;
+      focus_load        <= 1'b0;
+      state_load        <= '{4{BANK_CHANNELS'(0)}};
     end else begin
       select_first_line <= restart;
+      focus_load        <= restart;
+      state_load        <= '{4{{BANK_CHANNELS{restart}}}};
     end
   end
 
@@ -101,7 +110,8 @@ module rbf_lane
   rbf_focus u_focus (
     .clk         (clk),
     .rst         (rst),
-    .load        (select_first_line),
+    .load        (focus_load),
+    .load_state  (state_load),
     .focus_start (focus_start),
     .pass_start  (pass_start),
     .grow        (focus_grow),
@@ -113,6 +123,7 @@ module rbf_lane
   logic signed [DELAY_BITS-1:0] steer_delay;
   logic signed [DELAY_BITS-1:0] focus_steer_delay;            // S + 8 D0
   logic [SLOT_BITS-1:0]         focus_slot;
+  logic [BANK_CHANNELS-1:0]     focus_channel;                // one-hot focus_slot[1:0]
   logic                         focus_slot_valid;
   logic                         focus_first_line;
   logic                         focus_inside;
@@ -120,7 +131,7 @@ module rbf_lane
   always_comb begin
     steer_select = '0;
     for (int j = 0; j < READ_SLOTS; j++) begin
-      steer_select = steer_select | (steer[j] & {STEER_BITS{select_onehot[j]}});
+      steer_select = steer_select | (steer[j] & {STEER_BITS{steer_onehot[j]}});
     end
   end
 
@@ -132,6 +143,7 @@ module rbf_lane
   always_ff @(posedge clk) begin
     focus_steer_delay <= steer_delay;
     focus_slot        <= select_slot;
+    focus_channel     <= BANK_CHANNELS'(1) << select_slot[1:0];
     focus_inside      <= |(inside_aperture & select_onehot);
   end
 
@@ -146,7 +158,6 @@ module rbf_lane
   end
 
   // FOCUS STAGE
-  logic [BANK_CHANNELS-1:0]     focus_channel;
   logic [FOCUS_BITS-1:0]        focus_select;
   logic signed [DELAY_BITS-1:0] focus_offset;                 // e = F - S - 8 D0 = -d
   logic signed [DELAY_BITS-1:0] index_offset;
@@ -158,8 +169,7 @@ module rbf_lane
   always_comb begin
     focus_select = '0;
     for (int c = 0; c < BANK_CHANNELS; c++) begin
-      focus_channel[c] = (focus_slot[1:0] == 2'(c));
-      focus_select     = focus_select | (focus[c] & {FOCUS_BITS{focus_channel[c]}});
+      focus_select = focus_select | (focus[c] & {FOCUS_BITS{focus_channel[c]}});
     end
   end
 
@@ -205,6 +215,7 @@ module rbf_lane
   logic [1:0]                   decide_position;
   logic [2:0]                   decide_fraction;
   logic [SLOT_BITS-1:0]         decide_slot;
+  logic [BANK_CHANNELS-1:0]     decide_channel;               // one-hot decide_slot[1:0]
   logic                         decide_slot_valid;
 
   assign sample_index = $signed({sample_base[BASE_BITS-1], sample_base})
@@ -216,6 +227,7 @@ module rbf_lane
     decide_position <= sample_index[1:0];
     decide_fraction <= index_offset[2:0];
     decide_slot     <= index_slot;
+    decide_channel  <= BANK_CHANNELS'(1) << index_slot[1:0];
   end
 
   always_ff @(posedge clk) begin
@@ -244,9 +256,7 @@ module rbf_lane
   always_comb begin
     written_select = '0;
     for (int c = 0; c < BANK_CHANNELS; c++) begin
-      if (decide_slot[1:0] == 2'(c)) begin
-        written_select = written_select | written[c];
-      end
+      written_select = written_select | (written[c] & {COUNT_BITS{decide_channel[c]}});
     end
   end
 
@@ -369,7 +379,7 @@ module rbf_lane
   end
 
   // PICK STAGE
-  logic [3:0]  pick_position;                                 // one-hot q
+  logic [3:0]  pick_position [2];                             // one-hot q, copies for s0 and s1
   logic [2:0]  pick_fraction;
   logic [3:0]  pick_slot;
   logic        pick_slot_valid;
@@ -379,7 +389,7 @@ module rbf_lane
   logic signed [SAMPLE_BITS:0]   sample_step;
 
   always_ff @(posedge clk) begin
-    pick_position <= 4'b0001 << access_position;
+    pick_position <= '{2{4'b0001 << access_position}};
     pick_fraction <= access_fraction;
     pick_slot     <= access_slot;
   end
@@ -398,8 +408,8 @@ module rbf_lane
     sample_early = '0;
     sample_late  = '0;
     for (int q = 0; q < 4; q++) begin
-      sample_early = sample_early | (bank_word[SAMPLE_BITS*q +: SAMPLE_BITS] & {SAMPLE_BITS{pick_position[q]}});
-      sample_late  = sample_late | (bank_word[SAMPLE_BITS*(q+1) +: SAMPLE_BITS] & {SAMPLE_BITS{pick_position[q]}});
+      sample_early = sample_early | (bank_word[SAMPLE_BITS*q +: SAMPLE_BITS] & {SAMPLE_BITS{pick_position[0][q]}});
+      sample_late  = sample_late | (bank_word[SAMPLE_BITS*(q+1) +: SAMPLE_BITS] & {SAMPLE_BITS{pick_position[1][q]}});
     end
   end
 
@@ -410,7 +420,8 @@ module rbf_lane
   logic                        pick_clk;
   logic signed [SAMPLE_BITS-1:0] blend_early;
   logic signed [SAMPLE_BITS:0]   blend_step;
-  logic [2:0]                    blend_fraction;
+  logic [2:0]                    blend_fraction [2];           // copies for the low and high step bits
+  logic [2:0]                    round_fraction;               // copy for the rounding bit
   logic [3:0]                    blend_slot;
   logic                          blend_slot_valid;
   logic                          blend_read;
@@ -425,7 +436,8 @@ module rbf_lane
   always_ff @(posedge pick_clk) begin
     blend_early    <= sample_early;
     blend_step     <= sample_step;
-    blend_fraction <= pick_fraction;
+    blend_fraction <= '{2{pick_fraction}};
+    round_fraction <= pick_fraction;
   end
 
   always_ff @(posedge clk) begin
@@ -451,8 +463,14 @@ module rbf_lane
   logic signed [16:0] blend_sum;
   logic               blend_clk;
 
-  assign blend_product = $signed({1'b0, blend_fraction}) * blend_step;
-  assign low_product   = blend_fraction * blend_step[2:0];
+  // The step is multiplied in two parts, each by its own copy of the fraction.
+  logic [9:0]         product_low;
+  logic signed [9:0]  product_high;
+
+  assign product_low   = blend_fraction[0] * blend_step[6:0];
+  assign product_high  = $signed({1'b0, blend_fraction[1]}) * $signed(blend_step[SAMPLE_BITS:7]);
+  assign blend_product = $signed({product_high, 7'b0000000}) + $signed({7'b0000000, product_low});
+  assign low_product   = round_fraction * blend_step[2:0];
   assign blend_sum     = $signed({{2{blend_early[SAMPLE_BITS-1]}}, blend_early, 3'b000})
                        + blend_product
                        + 17'sd1

@@ -17,7 +17,7 @@ module rbf_regs
   output logic                   response_error,
   // control and status
   output logic                   head,
-  output logic [4:0]             offset,
+  output logic [4:0]             offset [2],     // copy 1 for the upper delay taps
   output logic [6:0]             element_base,
   output logic                   commit_pending,
   input  logic                   commit_taken,
@@ -210,12 +210,12 @@ module rbf_regs
   always_ff @(posedge clk) begin
     if (rst) begin
       head         <= 1'b0;
-      offset       <= '0;
+      offset       <= '{2{5'd0}};
       element_base <= '0;
     end else begin
       if (misc_go && misc_select[CONTROL]) begin
         head   <= misc_data[0];
-        offset <= offset_written;
+        offset <= '{2{offset_written}};
       end
       if (misc_go && misc_select[ELEMENT_BASE]) begin
         element_base <= misc_data[6:0];
@@ -284,7 +284,7 @@ module rbf_regs
     assign origin_shadow[b] = misc_word[ORIGIN + b][14:0];
   end
 
-  assign misc_word[CONTROL]      = {3'b000, offset, 7'b0000000, head};
+  assign misc_word[CONTROL]      = {3'b000, offset[0], 7'b0000000, head};
   assign misc_word[STATUS]       = {13'b0, status};
   assign misc_word[COMMIT]       = {15'b0, commit_pending};
   assign misc_word[ELEMENT_BASE] = {9'b0, element_base};
@@ -394,13 +394,17 @@ module rbf_regs
     end
   end
 
-  // During a core reset every request is answered at once with an error, and
-  // the acknowledge follows the request so that no toggle is lost or made up.
+  // During a core reset every new request is answered at once with an error,
+  // and the acknowledge follows the request so that no toggle is lost or made
+  // up. An answer already on its way back keeps its error bit and data, since
+  // the APB side samples them only once the acknowledge has crossed.
   always_ff @(posedge clk) begin
     if (rst) begin
-      acknowledge_toggle <= request_sync;
-      response_error     <= 1'b1;
-      response_data      <= '0;
+      if (request_sync != acknowledge_toggle) begin
+        acknowledge_toggle <= request_sync;
+        response_error     <= 1'b1;
+        response_data      <= '0;
+      end
     end else if (finish) begin
       acknowledge_toggle <= !acknowledge_toggle;
       response_error     <= decode_error;

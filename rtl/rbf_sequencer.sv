@@ -5,10 +5,10 @@ module rbf_sequencer
   input  logic       clk,
   input  logic       rst,
   input  logic       line_start_pin,
-  input  logic [4:0] offset,
+  input  logic [4:0] offset [2],          // copy 1 for taps 13 to 24
   input  logic       commit_pending,
   output logic [7:0] lane_restart,
-  output logic       engine_restart,
+  output logic [2:0] engine_restart,      // copies for the inside bits, the frame counter and the pair pipeline
   output logic       restart_commit,
   output logic       commit_taken,
   output logic       off_grid_event
@@ -20,7 +20,7 @@ module rbf_sequencer
 
   // Copies of the pin flop split the insert decode and keep the grid check
   // and the commit sample on their own drivers.
-  logic [3:0]            start_seen;
+  logic [4:0]            start_seen;     // taps 0 to 8, 9 to 17, 18 to 24, commit sample, grid check
   logic [DELAY_TAPS-1:0] offset_hot;     // offset decoded in the cycle of the pin strobe
   logic [1:0]            commit_at_start;
 
@@ -28,13 +28,13 @@ module rbf_sequencer
     if (rst) begin
       start_seen <= '0;
     end else begin
-      start_seen <= {4{line_start_pin}};
+      start_seen <= {5{line_start_pin}};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < DELAY_TAPS; k++) begin
-      offset_hot[k] <= (offset == 5'(k));
+      offset_hot[k] <= (offset[k / 13] == 5'(k));
     end
     commit_at_start <= {2{commit_pending}};
   end
@@ -45,7 +45,7 @@ module rbf_sequencer
 
   always_comb begin
     for (int k = 0; k < DELAY_TAPS; k++) begin
-      insert_tap[k]    = start_seen[k / 13] && offset_hot[k];
+      insert_tap[k]    = start_seen[k / 9] && offset_hot[k];
       insert_commit[k] = insert_tap[k] && commit_at_start[k / 13];
     end
   end
@@ -76,7 +76,7 @@ module rbf_sequencer
     if (rst) begin
       commit_taken <= 1'b0;
     end else begin
-      commit_taken <= start_seen[2] && commit_at_start[1];
+      commit_taken <= start_seen[3] && commit_at_start[1];
     end
   end
 
@@ -90,8 +90,8 @@ module rbf_sequencer
       line_running   <= 1'b0;
       off_grid_event <= 1'b0;
     end else begin
-      off_grid_event <= start_seen[3] && line_running && (grid_phase != '0);
-      if (start_seen[3]) begin
+      off_grid_event <= start_seen[4] && line_running && (grid_phase != '0);
+      if (start_seen[4]) begin
         grid_phase   <= 5'd1;
         line_running <= 1'b1;
       end else if (grid_phase == 5'(FRAME_CYCLES - 1)) begin
@@ -115,7 +115,7 @@ module rbf_sequencer
       restart_second <= '0;
       commit_second  <= 1'b0;
       lane_restart   <= '0;
-      engine_restart <= 1'b0;
+      engine_restart <= '0;
       restart_commit <= 1'b0;
     end else begin
       restart_first  <= start_line[0];
@@ -123,7 +123,7 @@ module rbf_sequencer
       restart_second <= {3{restart_first}};
       commit_second  <= commit_first;
       lane_restart   <= {{3{restart_second[2]}}, {3{restart_second[1]}}, {2{restart_second[0]}}};
-      engine_restart <= restart_second[0];
+      engine_restart <= {3{restart_second[0]}};
       restart_commit <= commit_second;
     end
   end

@@ -106,7 +106,7 @@ module siamang_rbf
   );
 
   logic                   head;
-  logic [4:0]             offset;
+  logic [4:0]             offset [2];
   logic [6:0]             element_base;
   logic                   commit_pending;
   logic                   commit_taken;
@@ -161,7 +161,7 @@ module siamang_rbf
 
   // SEQUENCER
   logic [NUM_BANKS-1:0] lane_restart;
-  logic                 engine_restart;
+  logic [2:0]           engine_restart;
   logic                 restart_commit;
 
   rbf_sequencer u_sequencer (
