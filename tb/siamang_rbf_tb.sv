@@ -168,9 +168,37 @@ module siamang_rbf_tb;
   function automatic void profile_point(int base, int offset);
     profile_common(base, offset, 1);
     profile_delay = 20;
+    point_delay = profile_delay;
     for (int j = 0; j < WINDOW_POINTS; j++) profile_window[j] = 4095;
     for (int c = 0; c < CHANNELS; c++) begin
       profile_focus[c] = 0;
+      for (int b = 0; b < BEAMS; b++) profile_steer[b][c] = 0;
+    end
+  endfunction
+
+  // Point target on beam 0's axis, with each element's one-way distance from the axis as its
+  // focus start. The aperture grows to cover all 32 elements just before the target's depth.
+  localparam int  TARGET_DEPTH  = 100;      // one-way, samples
+  localparam real ELEMENT_PITCH = 3.0;      // one-way, samples
+  localparam int  TARGET_DELAY  = 100;      // D0
+  localparam int  TARGET_FRAMES = 340;
+  localparam int  PULSE_PEAK    = 1000;
+  localparam real PI            = 3.14159265358979;
+
+  function automatic real lateral_offset(int channel);
+    return ELEMENT_PITCH * (real'(channel) - 15.5);
+  endfunction
+
+  function automatic void profile_target(bit focused);
+    profile_delay = TARGET_DELAY;
+    profile_half_min = 'h0400;
+    profile_growth = 256;
+    for (int b = 0; b < BEAMS; b++) profile_origin[b] = (profile_base * 256 + 15 * 256 + 128) + 5 * 256 * b;
+    for (int c = 0; c < CHANNELS; c++) begin
+      real distance;
+      distance = lateral_offset(c);
+      if (distance < 0.0) distance = -distance;
+      profile_focus[c] = focused ? $rtoi(8.0 * distance + 0.5) : 0;
       for (int b = 0; b < BEAMS; b++) profile_steer[b][c] = 0;
     end
   endfunction
@@ -236,8 +264,23 @@ module siamang_rbf_tb;
 
   localparam int POINT_INDEX = 60;
 
+  int pulse_first_line;
+
+  // Raised cosine 8 samples wide, centred on the two-way arrival time of the target's echo.
+  function automatic int pulse_sample(int channel, int index);
+    real lateral;
+    real arrival;
+    real offset;
+    lateral = lateral_offset(channel);
+    arrival = real'(TARGET_DEPTH) + $sqrt(real'(TARGET_DEPTH * TARGET_DEPTH) + lateral * lateral);
+    offset = real'(index) - arrival;
+    if (offset <= -4.0 || offset >= 4.0) return 0;
+    return $rtoi(real'(PULSE_PEAK) * 0.5 * (1.0 + $cos(2.0 * PI * offset / 8.0)) + 0.5);
+  endfunction
+
   function automatic int sample_value(int line, int channel, int index);
     int unsigned mixed;
+    if (line >= pulse_first_line) return pulse_sample(channel, index);
     if (point_target) begin
       if (index == POINT_INDEX) return 1000;
       if (index == POINT_INDEX + 1) return -600;
@@ -306,13 +349,19 @@ module siamang_rbf_tb;
     end
   endfunction
 
-  function automatic void flood(int channel, longint first, int count, int spacing, bit marked);
+  // A flood of every channel sends FLOOD_RUN beats of one channel before the next.
+  localparam int FLOOD_RUN = 30;
+
+  // Beats that one bank takes without a stall, with a place to spare.
+  localparam int QUEUE_HOLD = 5;
+
+  function automatic void flood(int channel, longint first, int count, int spacing, int marked_beats);
     beat_t beat;
     for (int k = 0; k < count; k++) begin
-      beat.destination = 5'((channel >= 0) ? channel : (k / 10) % CHANNELS);
+      beat.destination = 5'((channel >= 0) ? channel : (k / FLOOD_RUN) % CHANNELS);
       beat.offer = first + longint'(spacing) * k;
       beat.data = {random.next(), random.next()};
-      beat.data[60] = marked && (k == 0);
+      beat.data[60] = (k < marked_beats);
       enqueue(beat);
     end
   endfunction
@@ -413,17 +462,38 @@ module siamang_rbf_tb;
   bit     coherent_check;
   int     coherent_beats;
   bit [31:0] coherent_peak;
+  bit [31:0] coherent_peak_expected;
+  int     point_delay;
+  longint target_start [2];       // focused line, then the same echoes unfocused
+  int     target_peak [2];
+  int     target_peak_frame [2];
 
   function automatic void plan_line(longint start);
+    if (start <= cycle) fail($sformatf("line start planned for cycle %0d, which has passed", start));
     line_plan.push_back(start);
   endfunction
 
   // Sum of the point target when all 32 channels line up at weight 4095.
   function automatic bit [31:0] coherent_sum(int frame);
     int index;
-    index = frame - LATENCY - profile_delay;
+    index = frame - LATENCY - point_delay;
     if (index < 0) return 0;
     return 32'(32 * 2 * sample_value(0, 0, index) * 4095);
+  endfunction
+
+  // Beam 0's sum of frame n leaves in cycle t + O + 25 n + 22, so the frame follows from the port alone.
+  function automatic void track_target();
+    int frame;
+    for (int k = 1; k >= 0; k--) begin
+      if (cycle >= target_start[k] + profile_offset + 22) begin
+        frame = int'((cycle - target_start[k] - profile_offset - 22) / FRAME_CYCLES);
+        if ($signed(psum_out_data) > target_peak[k]) begin
+          target_peak[k] = $signed(psum_out_data);
+          target_peak_frame[k] = frame;
+        end
+        return;
+      end
+    end
   endfunction
 
   function automatic void check_outputs(bit ready);
@@ -457,7 +527,7 @@ module siamang_rbf_tb;
       if (psum_out_valid && expect_beat.upstream && cycle - last_upstream[expect_beat.beam] > max_latency) begin
         max_latency = int'(cycle - last_upstream[expect_beat.beam]);
       end
-      if (coherent_check && psum_out_valid) begin
+      if (coherent_check && psum_out_valid && expect_beat.line < 2) begin
         coherent_beats++;
         if ($signed(psum_out_data) > $signed(coherent_peak)) coherent_peak = psum_out_data;
         if (psum_out_data != coherent_sum(expect_beat.frame)) begin
@@ -469,6 +539,7 @@ module siamang_rbf_tb;
       fail($sformatf("unexpected beat: beam %0d data %h", psum_out_beam, psum_out_data));
     end
     if (psum_out_valid && cycle >= count_from && cycle < count_to) beats_counted++;
+    if (psum_out_valid && psum_out_beam == 3'd0) track_target();
   endfunction
 
   // CORE CYCLE
@@ -638,6 +709,31 @@ module siamang_rbf_tb;
     write_reg(12'h008, 1);
   endtask
 
+  task automatic write_target();
+    for (int c = 0; c < CHANNELS; c++) write_reg(12'(12'h100 + 4 * c), profile_focus[c]);
+    write_aperture();
+    write_reg(12'h010, profile_delay);
+    write_reg(12'h008, 1);
+  endtask
+
+  // The fully coherent sum is 32 channels of the pulse peak, in half steps, at weight 4095.
+  task automatic check_target();
+    int expected_frame;
+    longint coherent;
+    real ratio [2];
+    expected_frame = 2 * TARGET_DEPTH + LATENCY + TARGET_DELAY;
+    coherent = longint'(CHANNELS) * PULSE_PEAK * 2 * 4095;
+    foreach (ratio[k]) ratio[k] = real'(target_peak[k]) / real'(coherent);
+    $display("NOTE focused target: beam 0 peak %0d in frame %0d (expected %0d), %0.3f of the coherent sum %0d",
+             target_peak[0], target_peak_frame[0], expected_frame, ratio[0], coherent);
+    $display("NOTE unfocused target: beam 0 peak %0d in frame %0d, %0.3f of the coherent sum",
+             target_peak[1], target_peak_frame[1], ratio[1]);
+    if (target_peak_frame[0] < expected_frame - 1 || target_peak_frame[0] > expected_frame + 1) begin
+      fail($sformatf("focused target peaks in frame %0d, not within one frame of %0d", target_peak_frame[0], expected_frame));
+    end
+    if (ratio[0] < 0.9) fail($sformatf("focused target peak %0d is below 90%% of the coherent sum", target_peak[0]));
+  endtask
+
   task automatic wait_until(longint target);
     while (cycle < target) @(negedge clk);
   endtask
@@ -729,12 +825,28 @@ module siamang_rbf_tb;
     if (s_axis_tready !== 1'b0) fail("the held bank did not stall the stream across line_start");
     wait_until(line_two + 25);
     if (s_axis_tready !== 1'b0) fail("the stall did not last past line_start");
-    wait_until(line_two + 25 * 250);
-    if (coherent_peak != coherent_sum(POINT_INDEX + LATENCY + profile_delay)) begin
-      fail($sformatf("point target peak %0d, coherent %0d", $signed(coherent_peak),
-                     $signed(coherent_sum(POINT_INDEX + LATENCY + profile_delay))));
+
+    // focused target on the third line
+    coherent_peak_expected = coherent_sum(POINT_INDEX + LATENCY + profile_delay);
+    pulse_first_line = generated_lines;
+    target_start[0] = line_two + 25 * 250;
+    target_start[1] = target_start[0] + 25 * TARGET_FRAMES;
+    plan_line(target_start[0]);
+    plan_line(target_start[1]);
+    profile_target(1'b1);
+    write_target();
+    wait_until(target_start[0]);
+    if (coherent_peak != coherent_peak_expected) begin
+      fail($sformatf("point target peak %0d, coherent %0d", $signed(coherent_peak), $signed(coherent_peak_expected)));
     end
     $display("NOTE point target peak %0d over %0d beams", $signed(coherent_peak), coherent_beats);
+
+    // the same echoes without focusing
+    wait_until(target_start[0] + 25 * 20);
+    profile_target(1'b0);
+    write_target();
+    wait_until(target_start[1] + 25 * TARGET_FRAMES);
+    check_target();
   endtask
 
   task automatic test_multiline();
@@ -857,7 +969,7 @@ module siamang_rbf_tb;
       end
     join
     release_cycle = reset_high;
-    flood(-1, release_cycle + 5, 320, 1, 1'b0);
+    flood(-1, release_cycle + 5, FLOOD_RUN * CHANNELS, 1, 0);
     wait_until(release_cycle + 3);
     @(negedge apb_clk);
     apb_last_edge = $realtime;
@@ -865,7 +977,7 @@ module siamang_rbf_tb;
 
     // Beats before a channel's marked beat are dropped, so they never fill a queue.
     stalled = 0;
-    for (longint k = release_cycle + 8; k < release_cycle + 330; k++) begin
+    for (longint k = release_cycle + 8; k < release_cycle + 10 + FLOOD_RUN * CHANNELS; k++) begin
       wait_until(k);
       if (s_axis_tready !== 1'b1) stalled++;
     end
@@ -880,10 +992,10 @@ module siamang_rbf_tb;
       begin
         wait (apb_psel === 1'b1);
         core_reset(cycle + 20, 40);
+        next_unmarked = 10;
+        plan_line(reset_low + 30);
       end
     join
-    next_unmarked = 10;
-    plan_line(reset_low + 30);
     wait_until(reset_high + 10);
     read_all();
 
@@ -897,7 +1009,7 @@ module siamang_rbf_tb;
     plan_line(start + 25 * 150);
 
     // Channel 10 has had no marked beat since the reset, so its flood is dropped at the pins.
-    flood(10, start + 25 * 100, 40, 1, 1'b0);
+    flood(10, start + 25 * 100, 40, 1, 0);
     wait_until(start + 25 * 100);
     next_unmarked = -1;
     stalled = 0;
@@ -907,7 +1019,30 @@ module siamang_rbf_tb;
     end
     if (stalled != 0) fail($sformatf("beats of an unmarked channel held tready low for %0d cycles", stalled));
     wait_until(start + 25 * 300);
-    if (offered_after_reset != 2) fail($sformatf("a beat was offered in the first cycle after %0d of 2 core resets", offered_after_reset));
+
+    // Bank 0 holds marked beats of channel 1 in its queue at the third reset. A line starts in
+    // the first cycle after it, and channel 1 never sends its marked beat, so every pair of
+    // channel 1 stays masked. A queued beat that outlived the reset would unmask beat 0.
+    foreach (generators[k]) generators[k].stop = cycle;
+    wait_until(cycle + 400);
+    flood(1, cycle + 5, QUEUE_HOLD, 1, QUEUE_HOLD);
+    wait_until(cycle + 6 + QUEUE_HOLD);
+    if (presenting || fifo.size() != 0) fail("the marked beats of channel 1 were not all taken before the reset");
+    core_reset(cycle + 1, 30);
+    next_unmarked = 1;
+    plan_line(reset_high + 3);
+    flood(1, reset_high - 5, 20, 1, 0);
+    wait_until(reset_high + 3);
+    stalled = 0;
+    for (longint k = reset_high + 3; k < reset_high + 40; k++) begin
+      wait_until(k);
+      if (s_axis_tready !== 1'b1) stalled++;
+    end
+    if (stalled != 0) fail($sformatf("unmarked beats of channel 1 held tready low for %0d cycles", stalled));
+    wait_until(reset_high + 25 * 80);
+    check_status(STATUS_UNDERRUN, 1);
+    next_unmarked = -1;
+    if (offered_after_reset != 3) fail($sformatf("a beat was offered in the first cycle after %0d of 3 core resets", offered_after_reset));
   endtask
 
   task automatic test_apb_reset();
@@ -978,7 +1113,7 @@ module siamang_rbf_tb;
     gap_percent = 10;
     skip_bank = 7;
     plan_line(start + 25 * 420);
-    flood(31, start + 25 * 420 + 150, 4101, 3, 1'b1);
+    flood(31, start + 25 * 420 + 150, 4101, 3, 1);
     wait_until(start + 25 * 935);
   endtask
 
@@ -1116,6 +1251,13 @@ module siamang_rbf_tb;
     coherent_check = 1'b0;
     coherent_beats = 0;
     coherent_peak = 0;
+    point_delay = 0;
+    pulse_first_line = 1 << 30;
+    foreach (target_start[k]) begin
+      target_start[k] = NEVER;
+      target_peak[k] = 0;
+      target_peak_frame[k] = -1;
+    end
     apb_abort = 1'b0;
     apb_last_edge = -1.0;
 
