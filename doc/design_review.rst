@@ -24,7 +24,7 @@ Bench runs are named after their ``+test=`` plusarg.
      - high
      - TDATA bit 60 marks each channel's first beat of a line, and the beat
        index restarts only there.
-     - ``plain_order`` (round across ``line_start``, a beat held across it
+     - ``plain`` (round across ``line_start``, a beat held across it
        by backpressure, coherent point target)
    * - R2
      - One write slot per frame with one beat per frame: a cut frame or a
@@ -41,7 +41,9 @@ Bench runs are named after their ``+test=`` plusarg.
      - medium
      - ``line_start`` clears every inside bit; a pair is masked until its
        bank's first refresh.
-     - ``first_frames`` (previous aperture fully open)
+     - ``first_frames`` (previous aperture fully open); since ``L`` is 16,
+       no pair can be read before frame 16, after every bank's first
+       refresh
    * - R4
      - Two optional stages on the bank path gave 14 cycles against 13.
      - high
@@ -55,14 +57,14 @@ Bench runs are named after their ``+test=`` plusarg.
      - medium
      - Read index ``n - L - delay`` with fixed ``L`` and a fixed delay
        window; a missing sample is masked and sets ``UNDERRUN``.
-     - ``delay_window`` (window ends, stream delayed past ``L``)
+     - ``steer_window`` (window ends, stream delayed past ``L``)
    * - R6
      - Next-line parameters landed mid-line at frames set by the
        ``apb_clk`` phase.
      - medium
      - Shadow set copied at ``line_start``; window writes during a line are
        order-free by specification.
-     - ``shadow_update``
+     - ``commit``
    * - R7
      - A reset of one domain toggled the APB handshake and replayed or
        invented an access.
@@ -89,7 +91,7 @@ Bench runs are named after their ``+test=`` plusarg.
        stale or recent sample.
      - high
      - 13-bit signed total, masked outside the window before truncation.
-     - ``delay_window``
+     - ``steer_window``
    * - R11
      - The arms started near 70% density and the corner near 20%.
      - high
@@ -108,14 +110,14 @@ Bench runs are named after their ``+test=`` plusarg.
      - high
      - Both advance with the depth count ``k = n - L - D0`` and hold their
        start values until it passes zero; one ``D0`` for every slice.
-     - ``plain_order`` point target at depth, model's focus term
+     - ``plain`` point target at depth, model's focus term
    * - S2
      - A line start during a parameter update activated a half-written set
        without any status.
      - high
      - ``COMMIT.PENDING``, written last; the copy happens only when it is
        set, and clears it.
-     - ``shadow_update`` (line start in mid-update without commit)
+     - ``commit`` (line start in mid-update without commit)
    * - S3
      - The stage before the last of a two-flop reset synchronizer can be
        metastable, so ``s_axis_tready`` could rise while the logic was

@@ -44,6 +44,14 @@ Sizes
 frame, over the limit of 17, and at 3 the slice would miss the throughput of
 four beams per sample time.
 
+The first full synthesis at SS gave 48,834 cells, and the present one 49,772
+cells (15,821 flops, 248 clock gates, 13,596 um2 with the macros), against the
+plan's estimate of about 50,000 placed cells, so the planned size stands.
+Placement adds taps, the ``scan_en`` tree and repair buffers (51,046 placed
+cells before the clock tree). Most of the flops hold parameters: the shadow
+and active steering and focus sets (3,776 bits), the 128 weights (1,536 bits)
+and the write queues (about 3,000 bits).
+
 Time base
 ---------
 

@@ -51,12 +51,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each into a two-stage synchronizer in its own clock domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both resets high in shift, and the chains pass the synchronizer stages as plain shift flops"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request_toggle", "u_regs.acknowledge_toggle"]
 reason = "request and acknowledge toggles of the register handshake, each into a two-stage synchronizer"
@@ -65,3 +59,26 @@ reason = "request and acknowledge toggles of the register handshake, each into a
 scheme = "qualified"
 from = ["u_apb.request_write", "u_apb.request_address", "u_apb.request_data", "u_regs.response_data", "u_regs.response_error"]
 reason = "access words held steady while the toggle that qualifies them is in flight"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into 32 chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where the scan chain passes from the apb_clk domain to the clk domain"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["psum_out_beam[2]"]
+reason = "beam tags run from 0 to NUM_BEAMS - 1 = 3, so the top bit of the 3-bit tag is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "no register is wider than 16 bits, TDATA bits 63:61 are unused by the stream format, and the slave takes an access in its setup phase, so it needs no apb_penable"
