@@ -2,6 +2,7 @@ DESIGN_NAME := siamang_rbf
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_NETLIST ?= build/syn/siamang_rbf.v
 SDC_FILE ?= constraints/func.sdc
+SHIFT_SDC_FILE ?= constraints/shift.sdc
 PNR_DIR ?= build/pnr
 REPORTS_DIR = $(PNR_DIR)/reports
 PYTHON ?= python3
@@ -12,9 +13,9 @@ include tools/layout.mk
 
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 STAGE_ENV = DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(SDC_FILE) \
-  RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(REPORTS_DIR)
+  SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(REPORTS_DIR)
 
-.PHONY: ci-flow floorplan pdn scan_swap place reports early-place clean-pnr FORCE
+.PHONY: ci-flow floorplan pdn scan_swap place reports early-place cts route finish handoff signoff clean-pnr FORCE
 .DELETE_ON_ERROR:
 
 ci-flow: synth floorplan pdn scan_swap place reports
@@ -37,7 +38,7 @@ endef
 define run_stage
 	@mkdir -p $(PNR_DIR)/logs $(REPORTS_DIR)
 	$(STAGE_ENV) $(ROUTER_RUN) flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 || { tail -20 $(PNR_DIR)/logs/$(2).log; exit 1; }
-	@grep -h -E '^(Floorplan|Scan swap|Scan|Place):' $(PNR_DIR)/logs/$(2).log || true
+	@grep -h -E '^(Floorplan|Scan swap|Scan|Place|Clock tree|Route|Finish|Views):' $(PNR_DIR)/logs/$(2).log || true
 endef
 
 # FLOORPLAN
@@ -71,7 +72,7 @@ scan_swap: $(PNR_DIR)/3_scan.odb
 $(PNR_DIR)/4_place.stamp: $(PNR_DIR)/3_scan.odb $(SDC_FILE) flow/config.tcl flow/place.tcl FORCE
 	$(update_stamp)
 
-$(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def &: $(PNR_DIR)/4_place.stamp
+$(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def $(PNR_DIR)/4_place.v &: $(PNR_DIR)/4_place.stamp
 	$(call run_stage,place,4_place)
 
 place: $(PNR_DIR)/4_place.odb
@@ -84,6 +85,116 @@ reports: $(PNR_DIR)/4_place.png $(PNR_DIR)/4_place.def
 	$(PYTHON) scripts/check_floorplan.py $(PNR_DIR)/4_place.def
 	@cat $(REPORTS_DIR)/4_place_wns.rpt $(REPORTS_DIR)/4_place_utilization.rpt
 
+# CLOCK TREE
+STAGE_INPUTS = flow/config.tcl flow/corners.tcl $(SHIFT_SDC_FILE)
+
+$(PNR_DIR)/5_cts.stamp: $(PNR_DIR)/4_place.odb $(SDC_FILE) $(STAGE_INPUTS) flow/cts.tcl FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/5_cts.stamp
+	$(call run_stage,cts,5_cts)
+
+cts: $(PNR_DIR)/5_cts.odb
+
+# ROUTING
+$(PNR_DIR)/6_route.stamp: $(PNR_DIR)/5_cts.odb $(SDC_FILE) $(STAGE_INPUTS) flow/route.tcl FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/6_route.odb: $(PNR_DIR)/6_route.stamp
+	$(call run_stage,route,6_route)
+
+route: $(PNR_DIR)/6_route.odb
+
+# FINISHING
+FINAL_FILES = $(addprefix $(PNR_DIR)/,7_final.odb 7_final.def 7_final.v 7_final_slow.spef 7_final_fast.spef)
+
+$(PNR_DIR)/7_final.stamp: $(PNR_DIR)/6_route.odb $(SDC_FILE) $(STAGE_INPUTS) flow/finish.tcl FORCE
+	$(update_stamp)
+
+$(FINAL_FILES) &: $(PNR_DIR)/7_final.stamp
+	$(call run_stage,finish,7_final)
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/7_final.def
+	cp $< $@
+
+$(PNR_DIR)/final.v: $(PNR_DIR)/7_final.v
+	cp $< $@
+
+# The platform ships no SRAM layout, so the SRAMs stay black boxes drawn from
+# their LEF, as the sign-off expects of a kit macro without GDS.
+KLAYOUT ?= klayout
+CELL_GDS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_*.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds)
+LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LR]_1x_*.lef) \
+  $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_*.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/7_final.def flow/gds_merge.py
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lefs=$(LEF_FILES)" \
+	  -rd def_file=$< -rd "gds_files=$(CELL_GDS)" -rd 'allow_empty=fakeram.*' -rd out=$@ \
+	  > $(PNR_DIR)/logs/7_gds.log 2>&1 || { tail -20 $(PNR_DIR)/logs/7_gds.log; exit 1; }
+	@grep -h '^GDS:' $(PNR_DIR)/logs/7_gds.log
+
+$(PNR_DIR)/7_final.png: $(PNR_DIR)/7_final.def flow/picture.tcl
+	$(STAGE_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ $(VIEWER_RUN) flow/picture.tcl > $(PNR_DIR)/logs/7_final_picture.log 2>&1
+
+finish: $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds $(PNR_DIR)/7_final.png
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session of its own with one corner loaded,
+# so that the fast view does not take the slow clock-to-output times.
+HANDOFF_DIR ?= build/handoff
+VIEW_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v _ss.lib _tt.lib _ff.lib _slow.spef _fast.spef \
+  _func.sdc _shift.sdc)
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_FILES) $(STAGE_INPUTS) flow/views.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	$(VIEW_ENV) VIEW=$* $(ROUTER_RUN) flow/views.tcl > $(PNR_DIR)/logs/8_views_$*.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/8_views_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc &: \
+    $(FINAL_FILES) $(STAGE_INPUTS) flow/views.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	$(VIEW_ENV) VIEW=abstract $(ROUTER_RUN) flow/views.tcl > $(PNR_DIR)/logs/8_views_abstract.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/8_views_abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(FINAL_FILES) $(STAGE_INPUTS) flow/views.tcl constraints/shift.sdc
+	@mkdir -p $(@D)
+	$(VIEW_ENV) VIEW=shift $(ROUTER_RUN) flow/views.tcl > $(PNR_DIR)/logs/8_views_shift.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/8_views_shift.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(PNR_DIR)/7_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(PNR_DIR)/7_final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF_FILES)
+
+# SIGN-OFF
+# Every result is rebuilt as needed, then the full sign-off and the own checks
+# run, and each that failed is listed at the end.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
+CHECKS_MK := scripts/checks.mk
+-include $(CHECKS_MK)
+OWN_CHECKS = $(shell test -f $(CHECKS_MK) && sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(CHECKS_MK) | sort -u)
+FAILED_LIST = build/signoff/failed.txt
+
+signoff: synth finish handoff
+	@mkdir -p build/signoff && rm -f $(FAILED_LIST) && touch $(FAILED_LIST)
+	signoff run -j $(SIGNOFF_CORES) signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) \
+	  || echo "signoff run signoff/$(DESIGN_NAME).toml" >> $(FAILED_LIST)
+	@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
+	@if [ -s $(FAILED_LIST) ]; then echo "Failed:"; sed 's/^/  /' $(FAILED_LIST); exit 1; fi
+	@echo "Sign-off run and own checks passed"
+
 early-place: $(PNR_DIR)/4_place.def
 	signoff run -j $(SIGNOFF_CORES) signoff/$(DESIGN_NAME).toml --early $< --out build/signoff_early_place
 
@@ -91,3 +202,32 @@ clean-pnr:
 	rm -rf $(PNR_DIR)
 
 FORCE:
+
+# FLOW CHECKS
+# Each mode's constraints are read alone on the placed database: an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro
+# or an unconnected supply pin fails the stage.
+CHECK_MODES := func shift
+
+check-flow: $(PNR_DIR)/4_place.odb
+	@mkdir -p $(PNR_DIR)/logs
+	@for mode in $(CHECK_MODES); do \
+	  CHECK_DB=$< CHECK_SDC=constraints/$$mode.sdc $(STAGE_ENV) $(ROUTER_RUN) flow/checks.tcl \
+	    > $(PNR_DIR)/logs/check_$$mode.log 2>&1; status=$$?; \
+	  grep -h '^Check:' $(PNR_DIR)/logs/check_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# CONTINUOUS INTEGRATION
+CI_CORES ?= 8
+
+.PHONY: ci ci-bench ci-early check-flow
+ci: ci-bench ci-flow check-flow
+	$(MAKE) equiv NETLIST=$(PNR_DIR)/4_place.v
+	$(MAKE) ci-early
+
+ci-bench:
+	signoff run -j $(CI_CORES) signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out build/signoff_ci_bench
+
+ci-early: $(PNR_DIR)/4_place.def
+	signoff run -j $(CI_CORES) signoff/$(DESIGN_NAME).toml --early $< --out build/signoff_ci_early

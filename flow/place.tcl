@@ -312,7 +312,7 @@ while {[llength $loads] > $scan_enable_fanout} {
   for {set start 0} {$start < [llength $ordered]} {incr start $scan_enable_fanout} {
     set group [lrange $ordered $start [expr {$start + $scan_enable_fanout - 1}]]
     set name scan_enable_${level}_[llength $next]
-    set buffer [odb::dbInst_create $block $buffer_cell $name]
+    set buffer [odb::dbInst_create $block $buffer_cell ${name}_buffer]
     set branch [odb::dbNet_create $block $name]
     [$buffer findITerm A] connect $enable_net
     [$buffer findITerm Y] connect $branch
@@ -410,3 +410,4 @@ puts [exec cat $reports/4_place_utilization.rpt]
 # SAVE
 write_db $::env(RESULTS_DIR)/4_place.odb
 write_def $::env(RESULTS_DIR)/4_place.def
+write_verilog $::env(RESULTS_DIR)/4_place.v
