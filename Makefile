@@ -227,7 +227,12 @@ ci: ci-bench ci-flow check-flow
 	$(MAKE) ci-early
 
 ci-bench:
-	signoff run -j $(CI_CORES) signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out build/signoff_ci_bench
+	signoff run -j $(CI_CORES) signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_bench
 
 ci-early: $(PNR_DIR)/4_place.def
 	signoff run -j $(CI_CORES) signoff/$(DESIGN_NAME).toml --early $< --out build/signoff_ci_early
+
+# RUN RECORD PICTURE
+# The committed layout picture is the final picture scaled down to 600 pixels.
+runs/siamang_rbf_layout.png: $(PNR_DIR)/7_final.png
+	convert $< -resize 600x -colors 128 $@

@@ -456,3 +456,18 @@ and M9 carry chip power.
 The die follows from the synthesized cell area and the macros at 52% starting
 utilization of the L-shaped core, and no quarter starts above 60%. The
 design is flat, so no timing across a hierarchy is needed.
+
+At RTL freeze the netlist holds 8,161 um2 of cells (16,745 flops, with
+1,221 um2 more once the scan flops are swapped in) and 5,706 um2 of macros.
+At 52% these need an L-shaped core of 29,015 um2, three quarters of a 1.6:1
+box of 250.56 x 156.60 um, so the die is 254.88 x 158.76 um with the notch
+from (127.44, 79.38) to the north-east corner. Each quarter is then
+125.3 x 78.3 um, which holds four banks (16.72 um wide), two channels of
+about 20 um between the pairs and a strip for taps.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 8ed5de8, after the first full pass through
+sign-off. Later RTL changes need a reason from a report, a review or a
+failing test.
