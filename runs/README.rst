@@ -64,3 +64,12 @@ fix. ``siamang_rbf_layout.png`` is made from the final picture of the flow by
      - 0
      - 0
      - 10,071 um2 of cells, 60,593 placed cells
+   * - `signoff_pass <signoff_pass.rst>`_
+     - 8ed5de8
+     - full sign-off, SIGNOFF PASS
+     - +51.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 10,071 um2 of cells, 60,593 placed cells
