@@ -12,7 +12,18 @@ set corner $corner_of($view)
 read_corner_views $corner
 read_db $results/7_final.odb
 
-# CONSTRAINTS FOR THE VIEWS
+set ::clock_tree_built 1
+
+# SHIFT CONSTRAINTS
+# The written constraints hold the port delays as numbers referred to the
+# built tree, so they need none of the project's helpers.
+if {$view eq "shift"} {
+  read_sdc $::env(SHIFT_SDC_FILE)
+  write_sdc $handoff/${design}_shift.sdc
+  exit
+}
+
+# LIBERTY
 # The driving cell of the clock port would be counted into every arc of the
 # model, so the views are timed from a copy of the constraints without it.
 proc read_without_drivers {sdc copy} {
@@ -28,14 +39,6 @@ proc read_without_drivers {sdc copy} {
   read_sdc $copy
 }
 
-set ::clock_tree_built 1
-# The written constraints hold the port delays as numbers referred to the
-# built tree, so they need none of the project's helpers.
-if {$view eq "shift"} {
-  read_sdc $::env(SHIFT_SDC_FILE)
-  write_sdc $handoff/${design}_shift.sdc
-  exit
-}
 if {$view ne "abstract"} {
   read_without_drivers $::env(SDC_FILE) $results/8_views_${view}.sdc
   source $platform_dir/setRC.tcl
@@ -120,6 +123,24 @@ proc subtract {rect hole} {
   return $pieces
 }
 
+# The chip may run its power on M8 and M9 over the block, so neither layer is
+# blocked whole. M8 shows the block's own straps, and M9 holds only the
+# supply pins.
+set m8_straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+        lappend m8_straps [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+          {expr {double($value) / $dbu}}]
+      }
+    }
+  }
+}
+
 set source [open $results/8_views_box.lef]
 set target [open $handoff/$design.lef w]
 set in_obstruction 0
@@ -134,6 +155,19 @@ foreach line [split [read $source] \n] {
     set in_obstruction 0
   } elseif {$in_obstruction && $word eq "LAYER"} {
     set layer_name [string trimright [lindex $words 1] ";"]
+    if {$layer_name eq "M9"} {
+      continue
+    }
+    if {$layer_name eq "M8"} {
+      puts $target $line
+      foreach strap $m8_straps {
+        puts $target [format "     RECT %.3f %.3f %.3f %.3f ;" {*}$strap]
+      }
+      continue
+    }
+  }
+  if {$in_obstruction && $layer_name in {M8 M9} && $word eq "RECT"} {
+    continue
   }
   if {$in_obstruction && [regexp {^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line \
         -> indent x0 y0 x1 y1]} {
