@@ -29,7 +29,8 @@ Causes and fixes:
 - The name clash: the flow hung each SRAM clock pin back on the register tree
   through a buffer whose instance and output net had the same name, which a
   netlist reader refuses and which left those nets without parasitics. The
-  buffers and nets now have distinct names.
+  ``scan_en`` tree had the same fault. The buffers and nets now have distinct
+  names (``clock_buffer_*``, ``scan_enable_*_buffer``).
 - Hold in shift mode: the paths between ``apb_clk`` and ``clk`` are timed
   only in shift mode, where both clocks run together, and the flow repaired
   hold in the functional mode alone. From the clock tree on, the shift

@@ -15,6 +15,11 @@ SS, TT and FF, together with the own checks (``make signoff``).
    figures: setup_slack_func_SS_ns 0.051093, hold_slack_func_FF_ns 0.007385, ir_drop_pct 1.86,
             clock_skew_ns 0.021875, power_mw 54.88, placed_cells 60593
 
+A build before this one had hung the bank SRAM clocks on a gated branch of
+the tree, and the workload failed in the gate-level simulation of the final
+netlist. The search for an SRAM's feed net now stops at any clock gate, and
+this run's gate-level simulation passed.
+
 The four logic checks failed on the configuration, not on the layout:
 
 .. code-block:: text
