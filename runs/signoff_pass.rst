@@ -90,3 +90,21 @@ What this run did not check, or checked only in part:
   that the written-count rule hides), a stuck bit 16 of the focus error term
   (reached only by lines of thousands of frames) and an inverted clock at one
   steering register's clock gate (a half-cycle shift that no port shows).
+
+Clean checkout
+--------------
+
+``make signoff`` was then run in a fresh clone of commit 9d935e6, which did
+not yet hold ``runs/signoff.csv``. It rebuilt everything from synthesis to
+GDS and the hand-off views in 57 minutes and gave
+
+.. code-block:: text
+
+   SIGNOFF FAIL siamang_rbf (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   ERROR record       0 of 1 items passed
+
+``record`` failed only because that commit had no recorded figures. Every
+figure that ``runs/signoff.csv`` holds came out the same in that rebuild
+(setup slack 0.051093 ns, hold slack 0.007385 ns, 50,274 synthesized cells,
+68,888 timed endpoints, 383,070 um of wire), and all eight own checks passed
+again.
