@@ -67,3 +67,9 @@ min = 4.0
 [[goal]]
 figure = "bench_psum_latency_cycles"
 max = 4
+
+# OUTLINE AT RTL FREEZE
+# Bounding box of the L-shaped die, 254.88 x 158.76 um, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 40465
