@@ -460,10 +460,31 @@ design is flat, so no timing across a hierarchy is needed.
 At RTL freeze the netlist holds 8,161 um2 of cells (16,745 flops, with
 1,221 um2 more once the scan flops are swapped in) and 5,706 um2 of macros.
 At 52% these need an L-shaped core of 29,015 um2, three quarters of a 1.6:1
-box of 250.56 x 156.60 um, so the die is 254.88 x 158.76 um with the notch
-from (127.44, 79.38) to the north-east corner. Each quarter is then
-125.3 x 78.3 um, which holds four banks (16.72 um wide), two channels of
-about 20 um between the pairs and a strip for taps.
+box. An arm must hold four banks (16.72 um wide on a 16.85 um pitch), two
+channels of 20 um between the pairs, a 14 um strip for taps and a 2.16 um
+halo, and the box height is snapped so that the banks on both flush edges
+start on M4 tracks. That gives a core box of 250.56 x 156.60 um with a margin
+of 2.16 um by 1.08 um round it, so the die is 254.88 x 158.76 um
+(40,465 um2) with the notch from (127.44, 79.38) to the north-east corner.
+Each quarter is then 125.3 x 78.3 um, and the L-shaped core of 29,428 um2
+starts at 51.3%.
+
+We froze this outline with the RTL, because chip integration plans the
+front-end macro and the cascade around it. The floorplan takes the die, the
+core box and the notch corner as fixed figures, and a later netlist only
+changes how full the outline starts. The floorplan and its checks accept a
+start between 48% and 56% of the L-shaped core at placement. Above 56%, the
+clock tree and the repairs, which added 7 to 10 points in the runs so far,
+would take the fullest quarter past the 60% at which the bank channels still
+routed. Below 48%, more than a tenth of the rows would stand empty, and the
+outline should be derived again rather than kept.
+
+The stream pins lie on the notch's inner edges, on M4 along the west edge and
+M5 along the south edge, four tracks apart and on their layer's tracks. A pin
+that would come within one track of the grid's M5 straps, or on M4 of the via
+pads where those straps meet the rails, moves on by a track. No later stage
+moves a pin, and the floorplan check holds the placed and the final layout to
+the floorplan's pin list.
 
 RTL freeze
 ----------

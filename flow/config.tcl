@@ -25,11 +25,17 @@ set lockup_master DLLx1_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # FLOORPLAN
-set core_utilization 0.52
-set aspect_ratio 1.6              ;# width over height of the box
-set quarter_limit 0.60
+# The outline was frozen with the RTL: the die, its core box and the notch's
+# inner corner are fixed figures that chip integration plans around.
+set die_width 254.88
+set die_height 158.76
 set die_margin_x 2.16             ;# 40 sites, 45 M5 tracks
 set die_margin_y 1.08             ;# 4 rows
+set notch_x 127.44
+set notch_y 79.38
+set core_utilization 0.52         ;# start at which the outline was derived
+set utilization_band {48 56}      ;# percent of the L core at the start of placement
+set quarter_limit 0.60
 set macro_grid 2.16               ;# common step of rows and of the M4 and M5 tracks
 set macro_x_step 0.432            ;# common step of sites and M5 tracks
 set bank_channel 20.0
@@ -39,6 +45,7 @@ set macro_halo_y 1.08
 set channel_density 60
 set tap_distance 20
 set pin_step 0.192                ;# 4 tracks on M4 and M5
+set pin_clearance 0.048           ;# one track from supply metal on the pin's layer
 
 # ROUTING
 set signal_layers M2-M7             ;# M1 carries only cell pins and rails

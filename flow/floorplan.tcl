@@ -22,7 +22,9 @@ proc master_area {master} {
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# AREA FROM THE NETLIST
+# STARTING UTILIZATION
+# The outline is fixed, so the netlist only reports how full it starts: cells
+# with the scan flops swapped in, and the macros, over the L-shaped core.
 set cell_area 0.0
 set macro_area 0.0
 set scan_growth 0.0
@@ -42,50 +44,46 @@ foreach inst [$block getInsts] {
   }
 }
 
+# OUTLINE
+set core_x0 $die_margin_x
+set core_y0 $die_margin_y
+set die_x1 $die_width
+set die_y1 $die_height
+set core_x1 [expr {$die_x1 - $die_margin_x}]
+set core_y1 [expr {$die_y1 - $die_margin_y}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set mid_x $notch_x
+set mid_y $notch_y
+set l_area [expr {$core_width * $core_height - ($core_x1 - $mid_x) * ($core_y1 - $mid_y)}]
+set start [expr {100 * ($cell_area + $scan_growth + $macro_area) / $l_area}]
 puts [format "Floorplan: cells %.1f um2 (%d flops, scan growth %.1f um2), macros %.1f um2" \
   $cell_area $flop_count $scan_growth $macro_area]
+puts [format "Floorplan: L core %.1f um2 of a %.3f x %.3f um box, starting at %.1f %%" \
+  $l_area $core_width $core_height $start]
+lassign $utilization_band band_low band_high
+if {$start < $band_low || $start > $band_high} {
+  error [format "the netlist starts the fixed outline at %.1f %%, outside %s to %s %%" $start $band_low $band_high]
+}
 
-# CORE SIZE
-# The L is three quarters of a box whose width is 1.6 times its height, so its
-# area is 1.2 H^2. Cells after the scan swap plus macros fill 52 % of it. The
-# first netlist gives 7,837 um2 of cells, 1,153 um2 of scan growth and
-# 5,706 um2 of macros, so an L of 28,262 um2 and H = 153.5 um. An arm then
-# needs 154.4 um (four banks on a 16.85 um pitch, two 20 um channels, a 14 um
-# tap strip and a 2.16 um halo, twice over 1.6), which sets the box at
-# 247.1 x 154.4 um and the start at 51.3 %.
-set placed_area [expr {$cell_area + $scan_growth + $macro_area}]
-set l_area [expr {$placed_area / $core_utilization}]
-set core_height [expr {sqrt($l_area / (0.75 * $aspect_ratio))}]
-
+# Bank pins land on M4 tracks only if an upright bank starts on a multiple of
+# 0.048 um and a flipped one 0.024 um off it. The core starts 4 rows up and is
+# a whole number of 8-row steps tall plus 4 rows, which gives both flush edges
+# that.
 set bank_master [$db findMaster fakeram_256x64]
 set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
-
-# Bank pins land on M4 tracks only if an upright bank starts on a multiple of
-# 0.048 um and a flipped one 0.024 um off it. A core that starts 4 rows up and
-# is 4 rows over whole steps of 8 rows tall gives both flush edges that.
 set bank_pitch [snap_up $bank_width $macro_x_step]
 set arm_macro_span [expr {4 * $bank_pitch + 2 * $bank_channel}]
-set least_height [expr {2 * ($arm_macro_span + $tap_row_least + $macro_halo_x) / $aspect_ratio}]
-if {$core_height < $least_height} {
-  puts [format "Floorplan: box raised from %.3f to %.3f um high to fit four banks in an arm" $core_height $least_height]
-  set core_height $least_height
+if {$mid_x - $core_x0 < $arm_macro_span + $tap_row_least + $macro_halo_x} {
+  error "an arm of the fixed outline is too narrow for four banks"
 }
-set half_step [expr {$macro_grid / 2}]
-set core_height [expr {$half_step + [snap_up [expr {$core_height - $half_step}] $macro_grid]}]
-set core_width [snap_up [expr {$aspect_ratio * $core_height}] [expr {2 * $macro_x_step}]]
-
-puts [format "Floorplan: L core %.1f um2 at %.0f %%, box %.3f x %.3f um" \
-  $l_area [expr {100 * $core_utilization}] $core_width $core_height]
+set rows_over [expr {($core_height - $macro_grid / 2) / $macro_grid}]
+if {abs($rows_over - round($rows_over)) > 1e-6} {
+  error "the core height puts the north banks off the M4 tracks"
+}
 
 # DIE AND ROWS
-set core_x0 $die_margin_x
-set core_y0 $die_margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $die_margin_x}]
-set die_y1 [expr {$core_y1 + $die_margin_y}]
-
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_x1 $die_y1] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -98,8 +96,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 set row_site [[lindex [$block getRows] 0] getSite]
 set row_height [um [$row_site getHeight]]
 set site_width [um [$row_site getWidth]]
-set mid_x [expr {$core_x0 + $core_width / 2}]
-set mid_y [expr {$core_y0 + round($core_height / 2 / $row_height) * $row_height}]
+if {abs(($mid_y - $core_y0) / $row_height - round(($mid_y - $core_y0) / $row_height)) > 1e-6} {
+  error "the notch corner lies off a row boundary"
+}
 
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -153,7 +152,7 @@ proc place_memory {inst x y orient} {
 # Banks 0 to 3 from the west edge, flush north. In each pair the west bank is
 # mirrored so that both pin edges face the channel between them. A strip left
 # over toward the notch that is too narrow for taps goes into the channels.
-set quarter_width [expr {$core_width / 2}]
+set quarter_width [expr {$mid_x - $core_x0}]
 set spare [expr {$quarter_width - $arm_macro_span}]
 set channel $bank_channel
 if {$spare < $tap_row_least + $macro_halo_x - 1e-6} {
@@ -200,7 +199,10 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
 # PINS ON THE NOTCH
 # The notch edges lie inside the die box, where the pin placer does not go, so
 # the stream pins are set one by one from the inner corner outward, on the
-# west edge up to the bank halo and the rest on the south edge.
+# west edge up to the bank halo and the rest on the south edge. Each sits on a
+# track of its layer and a track clear of the supply metal that the grid will
+# lay there: the M5 straps, and on M4 the via pads where the straps meet the
+# rails.
 proc port_names {pattern} {
   set names {}
   foreach bterm [$::block getBTerms] {
@@ -211,23 +213,84 @@ proc port_names {pattern} {
   return [lsort -dictionary $names]
 }
 
+proc track_grid {layer_name} {
+  set grid [$::block findTrackGrid [[$::db getTech] findLayer $layer_name]]
+  set layer [[$::db getTech] findLayer $layer_name]
+  set tracks [expr {[$layer getDirection] eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}]
+  return [list [um [lindex $tracks 0]] [um [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]]
+}
+
+proc next_track {value layer_name} {
+  lassign [track_grid $layer_name] origin pitch
+  return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-9) * $pitch}]
+}
+
+lassign $strap_m5 strap_width strap_spacing strap_pitch strap_offset
+set strap_centers {}
+for {set x [expr {$core_x0 + $strap_offset}]} {$x < $core_x1} {set x [expr {$x + $strap_pitch}]} {
+  lappend strap_centers $x [expr {$x + $strap_width + $strap_spacing}]
+}
+set via_pad_x 0.052
+set via_pad_y 0.012
+
+proc near {low high other_low other_high} {
+  return [expr {$low < $other_high + $::pin_clearance && $other_low < $high + $::pin_clearance}]
+}
+
+proc clear_of_supply {layer_name x0 y0 x1 y1} {
+  foreach center $::strap_centers {
+    if {$layer_name eq "M5"} {
+      if {[near $x0 $x1 [expr {$center - $::strap_width / 2}] [expr {$center + $::strap_width / 2}]]} {
+        return 0
+      }
+      continue
+    }
+    if {![near $x0 $x1 [expr {$center - $::via_pad_x}] [expr {$center + $::via_pad_x}]]} {
+      continue
+    }
+    set rail [expr {$::core_y0 + round(($y0 + $y1) / 2 / $::row_height - $::core_y0 / $::row_height) * $::row_height}]
+    foreach rail_y [list [expr {$rail - $::row_height}] $rail [expr {$rail + $::row_height}]] {
+      if {[near $y0 $y1 [expr {$rail_y - $::via_pad_y}] [expr {$rail_y + $::via_pad_y}]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 set pin_depth 0.4
+set pin_width 0.024
 set pin_gap 0.144                  ;# wide-metal spacing to the notch obstruction
 set stream_pins [concat {s_axis_tvalid s_axis_tready} [port_names {s_axis_tdest*}] [port_names {s_axis_tdata*}]]
 set west_room [expr {int(($upper_y - $macro_halo_y - $mid_y) / $pin_step) - 3}]
 set west_count [expr {min($west_room, [llength $stream_pins] / 2)}]
 set stream_west [lrange $stream_pins 0 [expr {$west_count - 1}]]
 set stream_south [lrange $stream_pins $west_count end]
-set y [expr {$mid_y + 2 * $pin_step}]
+lassign [track_grid M4] m4_origin m4_pitch
+lassign [track_grid M5] m5_origin m5_pitch
+
+set x1 [expr {$mid_x - $pin_gap}]
+set x0 [expr {$x1 - $pin_depth}]
+set y [next_track [expr {$mid_y + 2 * $pin_step}] M4]
 foreach name $stream_west {
-  place_pin -pin_name $name -layer M4 -location [list [expr {$mid_x - $pin_gap - $pin_depth / 2}] $y] \
-    -pin_size [list $pin_depth 0.024]
+  while {![clear_of_supply M4 $x0 [expr {$y - $pin_width / 2}] $x1 [expr {$y + $pin_width / 2}]]} {
+    set y [expr {$y + $m4_pitch}]
+  }
+  if {$y > $upper_y - $macro_halo_y} {
+    error "no room on the notch's west edge for $name"
+  }
+  place_pin -pin_name $name -layer M4 -location [list [expr {($x0 + $x1) / 2}] $y] -pin_size [list $pin_depth $pin_width]
   set y [expr {$y + $pin_step}]
 }
-set x [expr {$mid_x + 2 * $pin_step}]
+
+set y1 [expr {$mid_y - $pin_gap}]
+set y0 [expr {$y1 - $pin_depth}]
+set x [next_track [expr {$mid_x + 2 * $pin_step}] M5]
 foreach name $stream_south {
-  place_pin -pin_name $name -layer M5 -location [list $x [expr {$mid_y - $pin_gap - $pin_depth / 2}]] \
-    -pin_size [list 0.024 $pin_depth]
+  while {![clear_of_supply M5 [expr {$x - $pin_width / 2}] $y0 [expr {$x + $pin_width / 2}] $y1]} {
+    set x [expr {$x + $m5_pitch}]
+  }
+  place_pin -pin_name $name -layer M5 -location [list $x [expr {($y0 + $y1) / 2}]] -pin_size [list $pin_width $pin_depth]
   set x [expr {$x + $pin_step}]
 }
 
@@ -246,6 +309,24 @@ place_pins -hor_layers M4 -ver_layers M5 \
 
 # ROUTING LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# PIN LIST
+# Later stages must leave every pin where it is now, which the floorplan
+# check holds them to.
+file mkdir $::env(REPORTS_DIR)
+set listing [open $::env(REPORTS_DIR)/1_floorplan_pins.txt w]
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $listing [format "%s %s %.3f %.3f %.3f %.3f" [$bterm getName] [[$box getTechLayer] getName] \
+        [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+}
+close $listing
 
 # REPORT
 puts [format "Floorplan: die %.3f x %.3f um, notch from (%.3f, %.3f), %d rows, %d taps" \

@@ -86,6 +86,41 @@ def read_def(path):
         partial = re.search(r"PARTIAL\s+(\S+)", s)
         blockages.append((layer.group(1) if layer else None, "+ SOFT" in s or partial is not None, box))
 
+    tracks = defaultdict(dict)
+    for match in re.finditer(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text, re.M):
+        axis, start, count, step, layer = match.groups()
+        tracks[layer][axis] = (int(start) / scale, int(count), int(step) / scale)
+
+    supply = defaultdict(list)
+    vias = read_vias(text, scale)
+    special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    for s in (special.group(1).split(";") if special else []):
+        if "USE POWER" not in s and "USE GROUND" not in s:
+            continue
+        for part in re.split(r"\+\s*ROUTED|\bNEW\b", s)[1:]:
+            head = re.match(r"\s*(\S+)\s+(\d+)", part)
+            if not head:
+                continue
+            layer, width = head.group(1), int(head.group(2)) / scale
+            points = []
+            last = (None, None)
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", part):
+                point = (last[0] if x == "*" else int(x) / scale, last[1] if y == "*" else int(y) / scale)
+                points.append(point)
+                last = point
+            via = re.search(r"\)\s*([A-Za-z]\w*)\s*$", part.strip())
+            if via and via.group(1) in vias and points:
+                vx, vy = points[-1]
+                for via_layer, box in vias[via.group(1)]:
+                    supply[via_layer].append((vx + box[0], vy + box[1], vx + box[2], vy + box[3]))
+                points = points[:-1]
+            for a, b in zip(points, points[1:]):
+                half = width / 2
+                if a[1] == b[1]:
+                    supply[layer].append((min(a[0], b[0]), a[1] - half, max(a[0], b[0]), a[1] + half))
+                else:
+                    supply[layer].append((a[0] - half, min(a[1], b[1]), a[0] + half, max(a[1], b[1])))
+
     nets = {}
     routed_layers = set()
     for s in statements(text, "NETS"):
@@ -93,7 +128,57 @@ def read_def(path):
         head = s.split("+")[0]
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
         routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", s))
-    return die, rows, components, pins, blockages, nets, routed_layers
+    return die, rows, components, pins, blockages, nets, routed_layers, tracks, supply
+
+
+def read_vias(text, scale):
+    vias = {}
+    section = re.search(r"^VIAS\s+\d+\s*;(.*?)^END VIAS", text, re.S | re.M)
+    for s in (section.group(1).split(";") if section else []):
+        name = re.match(r"\s*-\s*(\S+)", s)
+        if not name:
+            continue
+        boxes = [(layer, tuple(int(v) / scale for v in values))
+                 for layer, *values in re.findall(r"RECT\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", s)]
+        rule = re.search(r"CUTSIZE\s+(\d+)\s+(\d+).*?LAYERS\s+(\S+)\s+\S+\s+(\S+).*?CUTSPACING\s+(\d+)\s+(\d+)"
+                         r".*?ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+).*?ROWCOL\s+(\d+)\s+(\d+)", s, re.S)
+        if rule:
+            cut_x, cut_y, bottom, top, space_x, space_y, bx, by, tx, ty, rows, cols = rule.groups()
+            cut_x, cut_y, space_x, space_y = (int(v) / scale for v in (cut_x, cut_y, space_x, space_y))
+            rows, cols = int(rows), int(cols)
+            span_x = cols * cut_x + (cols - 1) * space_x
+            span_y = rows * cut_y + (rows - 1) * space_y
+            for layer, ex, ey in ((bottom, int(bx) / scale, int(by) / scale), (top, int(tx) / scale, int(ty) / scale)):
+                boxes.append((layer, (-span_x / 2 - ex, -span_y / 2 - ey, span_x / 2 + ex, span_y / 2 + ey)))
+        vias[name.group(1)] = boxes
+    return vias
+
+
+def read_directions(tech_lef):
+    directions = {}
+    layer = None
+    for line in open(tech_lef):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif len(words) >= 2 and words[0] == "DIRECTION" and layer:
+            directions[layer] = words[1]
+    return directions
+
+
+def read_pin_list(path):
+    listed = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) == 6:
+            listed[words[0]] = (words[1], *(float(v) for v in words[2:]))
+    return listed
+
+
+def on_track(value, grid):
+    start, count, step = grid
+    index = (value - start) / step
+    return abs(index - round(index)) < 1e-3 and 0 <= round(index) < count
 
 
 def overlap(a, b):
@@ -122,15 +207,60 @@ class Report:
             self.failed += 1
 
 
+def check_pin_tracks(report, pins, tracks, supply, directions, listed, clearance):
+    off_track, crowded, moved = [], [], []
+    for name, pin in sorted(pins.items()):
+        if pin is None:
+            continue
+        layer, x0, y0, x1, y1 = pin
+        vertical = directions.get(layer) == "VERTICAL"
+        grid = tracks.get(layer, {}).get("X" if vertical else "Y")
+        if grid is None or not on_track((x0 + x1) / 2 if vertical else (y0 + y1) / 2, grid):
+            off_track.append(name)
+        grown = (x0 - clearance + TOLERANCE, y0 - clearance + TOLERANCE, x1 + clearance - TOLERANCE, y1 + clearance - TOLERANCE)
+        if any(overlap(grown, shape) for shape in supply.get(layer, [])):
+            crowded.append(name)
+        if listed is not None:
+            before = listed.get(name)
+            if before is None or before[0] != layer or any(abs(a - b) > 1e-3 for a, b in zip(before[1:], pin[1:])):
+                moved.append(name)
+    report.check(not off_track, "signal pins on their layer's tracks%s" % (", not so: %s" % off_track[:5] if off_track else ""))
+    report.check(not crowded, "signal pins %.3f um clear of supply metal on their layer%s"
+                 % (clearance, ", not so: %s" % crowded[:5] if crowded else ""))
+    if listed is not None:
+        missing = sorted(set(listed) - set(n for n, p in pins.items() if p))
+        report.check(not moved and not missing, "signal pins where the floorplan put them%s"
+                     % (", moved: %s" % (moved + missing)[:5] if moved or missing else ""))
+
+
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_floorplan.py PLACED.def")
+    args = sys.argv[1:]
+    pins_only = "--pins-only" in args
+    args = [a for a in args if a != "--pins-only"]
+    listed_path = None
+    if "--floorplan-pins" in args:
+        k = args.index("--floorplan-pins")
+        if k + 1 >= len(args):
+            sys.exit("usage: check_floorplan.py [--pins-only] [--floorplan-pins LIST] DEF")
+        listed_path = args[k + 1]
+        del args[k:k + 2]
+    if len(args) != 1:
+        sys.exit("usage: check_floorplan.py [--pins-only] [--floorplan-pins LIST] DEF")
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     settings = read_settings(os.path.join(root, "flow", "config.tcl"))
     platform_dir = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     sizes = read_sizes(platform_dir)
-    die, rows, components, pins, blockages, nets, routed_layers = read_def(sys.argv[1])
+    directions = read_directions(os.path.join(platform_dir, "lef", "asap7_tech_1x_201209.lef"))
+    die, rows, components, pins, blockages, nets, routed_layers, tracks, supply = read_def(args[0])
+    listed = read_pin_list(listed_path) if listed_path else None
     report = Report()
+
+    # PIN TRACKS
+    report.check(bool(tracks) and any(supply.values()), "tracks and supply metal found in the DEF")
+    check_pin_tracks(report, pins, tracks, supply, directions, listed, float(settings["pin_clearance"]))
+    if pins_only:
+        print("%d passed, %d failed" % (report.passed, report.failed))
+        return 1 if report.failed else 0
 
     def box_of(name):
         master, _, x, y, orient = components[name]
@@ -140,13 +270,14 @@ def main():
         return (x, y, x + width, y + height)
 
     # OUTLINE
+    # The die, the core box and the notch corner are the frozen outline.
     margin_x = float(settings["die_margin_x"])
     margin_y = float(settings["die_margin_y"])
     core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
-    core_width, core_height = core[2] - core[0], core[3] - core[1]
-    aspect = float(settings["aspect_ratio"])
-    report.check(abs(core_width / core_height - aspect) / aspect < 0.02,
-                 "box %.3f x %.3f um, aspect %.3f against %.1f" % (core_width, core_height, core_width / core_height, aspect))
+    die_width, die_height = float(settings["die_width"]), float(settings["die_height"])
+    report.check(abs(die[0]) < TOLERANCE and abs(die[1]) < TOLERANCE and abs(die[2] - die_width) < TOLERANCE
+                 and abs(die[3] - die_height) < TOLERANCE,
+                 "die %.3f x %.3f um, outline %.3f x %.3f um" % (die[2] - die[0], die[3] - die[1], die_width, die_height))
 
     hard = [b[2] for b in blockages if b[0] is None and not b[1]]
     report.check(len(hard) == 1, "one hard placement blockage (the notch), found %d" % len(hard))
@@ -155,9 +286,10 @@ def main():
         return 1
     notch = hard[0]
     mid_x, mid_y = notch[0], notch[1]
-    report.check(abs(mid_x - (core[0] + core_width / 2)) < TOLERANCE and abs(mid_y - (core[1] + core_height / 2)) < 0.27
+    report.check(abs(mid_x - float(settings["notch_x"])) < TOLERANCE and abs(mid_y - float(settings["notch_y"])) < TOLERANCE
                  and abs(notch[2] - die[2]) < TOLERANCE and abs(notch[3] - die[3]) < TOLERANCE,
-                 "notch is the north-east quarter from (%.3f, %.3f)" % (mid_x, mid_y))
+                 "notch from (%.3f, %.3f) to the north-east corner, outline corner (%s, %s)"
+                 % (mid_x, mid_y, settings["notch_x"], settings["notch_y"]))
     quarters = {
         "north-west": (core[0], mid_y, mid_x, core[3]),
         "south-west": (core[0], core[1], mid_x, mid_y),
@@ -187,11 +319,11 @@ def main():
                 used[quarter] += (box[2] - box[0]) * (box[3] - box[1])
     l_area = sum((q[2] - q[0]) * (q[3] - q[1]) for q in quarters.values())
     l_used = sum(used.values())
-    target = float(settings["core_utilization"])
+    band_low, band_high = (float(v) for v in settings["utilization_band"].split())
     limit = float(settings["quarter_limit"])
-    report.check(abs(target - 0.52) < 1e-6, "starting utilization setting %.2f" % target)
-    report.check(target - 0.04 <= l_used / l_area <= limit,
-                 "L core utilization %.1f %% (start %.0f %%, limit %.0f %%)" % (100 * l_used / l_area, 100 * target, 100 * limit))
+    start = 100 * l_used / l_area
+    report.check(band_low <= start <= band_high,
+                 "L core starts at %.1f %% of %.1f um2, band %.0f to %.0f %%" % (start, l_area, band_low, band_high))
     for quarter, area in quarters.items():
         share = used[quarter] / ((area[2] - area[0]) * (area[3] - area[1]))
         report.check(share < limit, "%s quarter at %.1f %%" % (quarter, 100 * share))

@@ -34,7 +34,7 @@ define run_check
 	  if [ $$status -ne 0 ]; then echo "$(2): failed, see $(CHECK_DIR)/$(2).log"; fi; exit $$status
 endef
 
-check-fanout check-util check-balance check-clock: ROUTER_THREADS = 2
+check-fanout check-util check-balance check-clock check-cases: ROUTER_THREADS = 2
 
 # NETLIST AND DATABASE CHECKS
 check-fanout: $(FANOUT_DB)
@@ -74,3 +74,26 @@ check-scan: $(SCAN_NETLIST) $(CHECK_MODELS)
 	$(call run_check,$(PYTHON) scripts/scan_chains.py $< $(CHECK_DIR)/scan_chains.txt,scan_chains,^Scan chains: [0-9]|broken|differ|no chain)
 	$(call run_check,$(SIMULATE) scan_shift_tb $(CHECK_DIR)/scan_shift.sim $(CHECK_MODELS) $< tests/scan_shift_tb.sv \
 	  +chains=$(CHECK_DIR)/scan_chains.txt,scan_shift,^scan shift:|ERROR)
+
+# BAD INPUTS
+# Each own check runs on an input of tests/cases that breaks its rule, and
+# must fail on it.
+CASES_DIR := $(CHECK_DIR)/cases
+
+define expect_failure
+	@mkdir -p $(CASES_DIR)
+	@if $(1) > $(CASES_DIR)/$(2).log 2>&1; then echo "$(2): passed a bad input, see $(CASES_DIR)/$(2).log"; exit 1; fi
+	@grep -h -E '$(3)' $(CASES_DIR)/$(2).log | head -5
+	@grep -q -E '$(3)' $(CASES_DIR)/$(2).log || { echo "$(2): failed without its message, see $(CASES_DIR)/$(2).log"; exit 1; }
+	@echo "$(2): fails on its bad input, as it must"
+endef
+
+.PHONY: check-cases
+check-cases:
+	$(call expect_failure,PLATFORM_DIR=$(CHECK_PLATFORM) $(PYTHON) scripts/check_floorplan.py --pins-only \
+	  --floorplan-pins tests/cases/notch_pins_floorplan.txt tests/cases/notch_pins.def,floorplan_pins,^FAIL)
+	$(call expect_failure,$(PYTHON) scripts/vt_share.py tests/cases/vt_slvt_heavy.v,vt_share,SLVT|FAIL)
+	$(call expect_failure,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_NETLIST=tests/cases/fanout_long.v CHECK_TOP=fanout_long \
+	  $(ROUTER_RUN) scripts/fanout_check.tcl,fanout,^Fanout:.*(over|above|FAIL)|^FAIL)
+	$(call expect_failure,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_NETLIST=tests/cases/stage_unbalanced.v \
+	  CHECK_TOP=stage_unbalanced CHECK_SDC=tests/cases/stage_unbalanced.sdc $(ROUTER_RUN) scripts/stage_balance.tcl,stage_balance,^Balance:.*|^FAIL)

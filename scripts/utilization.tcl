@@ -74,7 +74,11 @@ foreach inst [$block getInsts] {
 }
 
 # REPORT
-set limit [expr {[info exists ::env(UTILIZATION_QUARTER_LIMIT)] ? $::env(UTILIZATION_QUARTER_LIMIT) : ""}]
+# The band around the 52 % start that the outline was derived from, and the
+# quarter limit, come from the flow's settings.
+set limit [expr {[info exists ::env(UTILIZATION_QUARTER_LIMIT)] && $::env(UTILIZATION_QUARTER_LIMIT) ne "" ?
+                 $::env(UTILIZATION_QUARTER_LIMIT) : 100 * $::quarter_limit}]
+lassign $::utilization_band band_low band_high
 puts [format "Utilization: %-11s %10s %10s %10s %8s" part area_um2 cells_um2 macros_um2 percent]
 set over {}
 set l_area 0.0
@@ -83,24 +87,28 @@ foreach {name x0 y0 x1 y1} $quarters {
   set l_area [expr {$l_area + $area}]
   set percent [expr {100 * ($cells($name) + $macros($name)) / $area}]
   puts [format "Utilization: %-11s %10.1f %10.1f %10.1f %8.1f" $name $area $cells($name) $macros($name) $percent]
-  if {$limit ne "" && $percent > $limit} {
+  if {$percent > $limit} {
     lappend over $name
   }
 }
-puts [format "Utilization: %-11s %10.1f %10.1f %10.1f %8.1f" L-core $l_area $total_cells $total_macros \
-  [expr {100 * ($total_cells + $total_macros) / $l_area}]]
+set start [expr {100 * ($total_cells + $total_macros) / $l_area}]
+puts [format "Utilization: %-11s %10.1f %10.1f %10.1f %8.1f" L-core $l_area $total_cells $total_macros $start]
+set failed 0
 if {$unplaced > 0} {
-  puts [format "Utilization: %d instances of %.1f um2 are not placed, so the quarters leave them out" \
-    $unplaced $unplaced_area]
+  puts [format "Utilization: %d instances of %.1f um2 are not placed" $unplaced $unplaced_area]
+  set failed 1
 }
-if {$limit eq ""} {
-  puts "Utilization: no quarter limit asked for"
-  exit 0
+if {$start < $band_low || $start > $band_high} {
+  puts [format "Utilization: the L core starts at %.1f %%, outside %s to %s %%" $start $band_low $band_high]
+  set failed 1
+} else {
+  puts [format "Utilization: the L core starts at %.1f %%, within %s to %s %%" $start $band_low $band_high]
 }
 if {[llength $over] > 0} {
   puts "Utilization: above $limit % in [join $over {, }]"
-  puts FAIL
-  exit 1
+  set failed 1
+} else {
+  puts "Utilization: every quarter within $limit %"
 }
-puts "Utilization: every quarter within $limit %"
-puts PASS
+puts [expr {$failed ? "FAIL" : "PASS"}]
+exit $failed
