@@ -13,9 +13,9 @@ include tools/layout.mk
 
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 STAGE_ENV = DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(SDC_FILE) \
-  SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(REPORTS_DIR)
+  SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(REPORTS_DIR) ECO_CHANGES=$(ECO_CHANGES)
 
-.PHONY: ci-flow floorplan pdn scan_swap place reports early-place cts route finish handoff signoff clean-pnr FORCE
+.PHONY: ci-flow floorplan pdn scan_swap place reports early-place cts route eco finish handoff signoff clean-pnr FORCE
 .DELETE_ON_ERROR:
 
 ci-flow: synth floorplan pdn scan_swap place reports
@@ -38,7 +38,7 @@ endef
 define run_stage
 	@mkdir -p $(PNR_DIR)/logs $(REPORTS_DIR)
 	$(STAGE_ENV) $(ROUTER_RUN) flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 || { tail -20 $(PNR_DIR)/logs/$(2).log; exit 1; }
-	@grep -h -E '^(Floorplan|Scan swap|Scan|Place|Clock tree|Route|Finish|Views):' $(PNR_DIR)/logs/$(2).log || true
+	@grep -h -E '^(Floorplan|Scan swap|Scan|Place|Clock tree|Route|ECO|Finish|Views):' $(PNR_DIR)/logs/$(2).log || true
 endef
 
 # FLOORPLAN
@@ -105,10 +105,24 @@ $(PNR_DIR)/6_route.odb: $(PNR_DIR)/6_route.stamp
 
 route: $(PNR_DIR)/6_route.odb
 
+# ECO
+# Repairs what misses on extracted wires of the routed design, after an
+# optional list of changes (ECO_CHANGES), and routes the changes. On a clean
+# layout it copies the routed database.
+ECO_CHANGES ?=
+
+$(PNR_DIR)/6_eco.stamp: $(PNR_DIR)/6_route.odb $(SDC_FILE) $(STAGE_INPUTS) flow/eco.tcl $(ECO_CHANGES) FORCE
+	$(update_stamp)
+
+$(PNR_DIR)/6_eco.odb: $(PNR_DIR)/6_eco.stamp
+	$(call run_stage,eco,6_eco)
+
+eco: $(PNR_DIR)/6_eco.odb
+
 # FINISHING
 FINAL_FILES = $(addprefix $(PNR_DIR)/,7_final.odb 7_final.def 7_final.v 7_final_slow.spef 7_final_fast.spef)
 
-$(PNR_DIR)/7_final.stamp: $(PNR_DIR)/6_route.odb $(SDC_FILE) $(STAGE_INPUTS) flow/finish.tcl FORCE
+$(PNR_DIR)/7_final.stamp: $(PNR_DIR)/6_eco.odb $(SDC_FILE) $(STAGE_INPUTS) flow/finish.tcl FORCE
 	$(update_stamp)
 
 $(FINAL_FILES) &: $(PNR_DIR)/7_final.stamp

@@ -52,6 +52,10 @@ set signal_layers M2-M7             ;# M1 carries only cell pins and rails
 set clock_layers M4-M7
 set notch_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 
+# ECO
+set eco_setup_margin 0.0                ;# ps on extracted wires
+set eco_hold_margin 2.0
+
 # POWER GRID
 set rail_width 0.018
 set strap_m5 {0.12 0.072 5.4 0.3}        ;# width spacing pitch offset

@@ -3,7 +3,7 @@ source [file dirname [info script]]/corners.tcl
 
 set corners {slow fast}
 read_corner_views $corners
-read_db $::env(RESULTS_DIR)/6_route.odb
+read_db $::env(RESULTS_DIR)/6_eco.odb
 set ::clock_tree_built 1
 set scenes [read_mode_constraints $corners]
 source $platform_dir/setRC.tcl
