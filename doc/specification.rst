@@ -410,8 +410,12 @@ synchronized acknowledge equals its request.
 Test
 ----
 
-Scan has 32 chains, balanced to within one flop and stitched by location
-after the first global placement. ``scan_en`` drives the test enable of every
+Scan has 32 chains, balanced to within one flop. They are stitched by
+location after the first global placement, and stitched again once the clock
+tree stands, so that neighbours in a chain share a leaf of the tree wherever
+they can. A link between two leaves loses most of its natural hold margin at
+FF to the timing derates on the branches, while a link within one leaf keeps
+about 20 ps. ``scan_en`` drives the test enable of every
 clock gate (``rbf_clock_gate``). In the ``shift`` mode both clocks run at
 100 MHz from the tester and are timed together, and a chain that passes from
 the ``apb_clk`` domain to the ``clk`` domain does so through a lockup latch.

@@ -77,6 +77,9 @@ set scan_stripe 10.8                    ;# height of the stripes that chains fol
 # PLACEMENT
 set place_density_margin 0.08
 
+# CLOCK TREE
+set sram_tap_levels 2                   ;# tree levels between an SRAM's tap and the nearest leaf
+
 # READ VIEWS
 proc read_views {} {
   read_lef $::tech_lef

@@ -81,10 +81,12 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -max_skew 30 -sink_clustering_size 20 -sink_clustering_max_diameter 15 -no_gate_clones
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM gets a buffer of its own, fed from the net that feeds the leaf
-# buffer of its clock nearest its clock pin, so that it sits at the depth of
-# the flops around it. It is the largest tree buffer, since the pin alone
-# loads it with 25 fF.
+# Each SRAM gets a buffer of its own, the largest tree buffer since the pin
+# alone loads it with 25 fF. It is fed from the tree two levels above the
+# leaf buffer nearest its clock pin, so that it is clocked about 40 ps ahead
+# of the registers around it. Its inputs need 50 ps of hold against their
+# 400 ps of setup slack, and its read data, whose setup is the tighter side,
+# gains the same time.
 proc center_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -150,18 +152,26 @@ foreach entry $memory_clocks {
       set nearest $buffer
     }
   }
+  set tap_net [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $sram_tap_levels} {incr level} {
+    set driver [driver_inst $tap_net]
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set tap_net [[$driver findITerm A] getNet]
+  }
   set memory [$pin getInst]
   set name [string map {. _ \\ {} [ {} ] {}} [$memory getName]]
   set twin [odb::dbInst_create $block $twin_master clock_buffer_$name]
   set net [odb::dbNet_create $block clock_$name]
   $net setSigType CLOCK
-  [$twin findITerm A] connect [[$nearest findITerm A] getNet]
+  [$twin findITerm A] connect $tap_net
   [$twin findITerm Y] connect $net
   $pin connect $net
   $twin setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $twin setPlacementStatus PLACED
-  puts [format "Clock tree: %s on %s beside %s, %.1f um away" [$memory getName] $root [$nearest getName] \
-    [expr {$best / $dbu}]]
+  puts [format "Clock tree: %s on %s from %s, %d levels above %s, %.1f um away" [$memory getName] $root \
+    [$tap_net getName] $level [$nearest getName] [expr {$best / $dbu}]]
 }
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -177,12 +187,236 @@ set scenes [read_mode_constraints $corners]
 estimate_parasitics -placement
 report_corner_slack "Clock tree: built" $scenes
 
+# SCAN ORDER BY CLOCK LEAF
+# A scan link is a flop output straight into the next scan input. Between two
+# flops on one leaf net of the tree it meets hold at FF with about 20 ps to
+# spare, but between two branches the timing derates on the branches' own
+# parts take most of that. Chains stitched by location before the tree
+# crossed between branches at two links in three, and 41 % of those
+# crossings needed hold buffers, against 0.2 % of the links within one leaf.
+# So the chains are stitched again now that the leaves are known: the flops of
+# each clock domain, in the domains' scan order, are gathered by leaf net, the
+# leaves taken in a serpentine over their centres and the flops of a leaf
+# nearest first, and the order is cut into chains of equal length as before.
+# The ports, their buffers and the lockup latch stay, and no chain or run
+# ends on a synchronizer's first stage, which the placement stage marked.
+proc flop_domain {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_inst $net]
+    if {$driver eq {}} {
+      break
+    }
+    set next [$driver findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$driver findITerm A]
+    }
+    set net [$next getNet]
+  }
+  error "no clock port found for [$flop getName]"
+}
+
+proc first_stage {flop} {
+  set property [odb::dbBoolProperty_find $flop scan_first_stage]
+  return [expr {$property ne "NULL" && [$property getValue]}]
+}
+
+proc nearest_first {items x y} {
+  set ordered {}
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance 1e30
+    for {set k 0} {$k < [llength $items]} {incr k} {
+      lassign [lindex $items $k] item ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $k
+      }
+    }
+    lassign [lindex $items $best] item x y
+    set items [lreplace $items $best $best]
+    lappend ordered $item
+  }
+  return $ordered
+}
+
+proc leaf_order {flops} {
+  array set leaf {}
+  foreach flop $flops {
+    lappend leaf([[[$flop findITerm CLK] getNet] getName]) $flop
+  }
+  set keyed {}
+  foreach name [array names leaf] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $leaf($name) {
+      lassign [$flop getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $leaf($name)]
+    set x [expr {$sum_x / $count / $::dbu}]
+    set y [expr {$sum_y / $count / $::dbu}]
+    set stripe [expr {int(floor($y / $::scan_stripe))}]
+    lappend keyed [list $name $stripe [expr {$stripe % 2 ? -$x : $x}]]
+  }
+  set ordered {}
+  set x 0
+  set y 0
+  foreach entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
+    set points [lmap flop $leaf([lindex $entry 0]) {concat [list $flop] [$flop getLocation]}]
+    set members [nearest_first $points $x $y]
+    lappend ordered {*}$members
+    lassign [[lindex $members end] getLocation] x y
+  }
+  return $ordered
+}
+
+# A run whose last flop is a first stage swaps it with the nearest one before.
+proc first_stage_off_end {flops} {
+  for {set k [expr {[llength $flops] - 1}]} {$k >= 0} {incr k -1} {
+    if {![first_stage [lindex $flops $k]]} {
+      break
+    }
+  }
+  if {$k < 0} {
+    error "a run of scan flops holds only synchronizer first stages"
+  }
+  return [concat [lreplace $flops $k $k] [list [lindex $flops $k]]]
+}
+
+# Ends of the chains: the net that feeds the first scan input behind each
+# scan_in port and its buffer, and the pin that takes the last flop's output
+# ahead of each scan_out port.
+set heads {}
+set tails {}
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set net [[$block findBTerm "scan_in\[$i\]"] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  lappend heads $net
+  set port [$block findBTerm "scan_out\[$i\]"]
+  set tail [list port $port]
+  set driver [driver_inst [$port getNet]]
+  if {$driver ne {} && [string match BUF* [[$driver getMaster] getName]]} {
+    set tail [list pin [$driver findITerm A]]
+  }
+  lappend tails $tail
+}
+set latch [$block findInst scan_lockup_0]
+
+set flops {}
+array set domain {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+    set domain([$inst getName]) [flop_domain $inst]
+  }
+}
+set order {}
+foreach name $scan_clock_order {
+  set members {}
+  foreach flop $flops {
+    if {$domain([$flop getName]) eq $name} {
+      lappend members $flop
+    }
+  }
+  set run [first_stage_off_end [leaf_order $members]]
+  set order [concat $order $run]
+}
+
+set base [expr {[llength $order] / $scan_chains}]
+set longer [expr {[llength $order] % $scan_chains}]
+set chains {}
+set start 0
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set length [expr {$base + ($i < $longer ? 1 : 0)}]
+  lappend chains [first_stage_off_end [lrange $order $start [expr {$start + $length - 1}]]]
+  incr start $length
+}
+
+# Link buffers that placement put on the old links go with them.
+set link_buffers {}
+foreach flop $flops {
+  set driver [driver_inst [[$flop findITerm SI] getNet]]
+  if {$driver ne {} && [regexp {^(BUF|HB)} [[$driver getMaster] getName]] &&
+      [[[$driver findITerm A] getNet] getBTerms] eq {}} {
+    lappend link_buffers $driver
+  }
+}
+
+set latches 0
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set net [lindex $heads $i]
+  set previous {}
+  foreach flop [lindex $chains $i] {
+    if {$previous ne {} && $domain([$previous getName]) ne $domain([$flop getName])} {
+      if {$latch eq "NULL" || $latches > 0} {
+        error "chain $i changes clock domain with no lockup latch left"
+      }
+      foreach {pin target} [list D $net CLK [[$previous findITerm CLK] getNet]] {
+        [$latch findITerm $pin] disconnect
+        [$latch findITerm $pin] connect $target
+      }
+      lassign [$previous getLocation] x y
+      $latch setLocation $x $y
+      set net [[$latch findITerm Q] getNet]
+      incr latches
+    }
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$flop findITerm QN] getNet]
+    set previous $flop
+  }
+  set end [lindex $tails $i 1]
+  $end disconnect
+  $end connect $net
+}
+if {$latch ne "NULL" && $latches == 0} {
+  error "the lockup latch is no longer between two domains"
+}
+
+set removed 0
+foreach buffer [lsort -unique $link_buffers] {
+  set output [[$buffer findITerm Y] getNet]
+  if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+detailed_placement
+
+set listing [open $reports/5_cts_scan_chains.txt w]
+for {set i 0} {$i < $scan_chains} {incr i} {
+  foreach flop [lindex $chains $i] {
+    puts $listing "$i $domain([$flop getName]) [string map {\\ {}} [$flop getName]]"
+  }
+}
+close $listing
+set lengths [lmap chain $chains {llength $chain}]
+puts [format "Clock tree: %d chains of %d to %d flops stitched by clock leaf, %d link buffers removed" \
+  $scan_chains [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $removed]
+estimate_parasitics -placement
+report_corner_slack "Clock tree: scan order" $scenes
+
 # REPAIR
-# Hold is padded 15 ps past zero at both corners, to cover the gap between
-# these estimates and extraction and the SRAM inputs' hold at FF.
+# Hold is padded 8 ps past zero at both corners, which is what the last run
+# lost between these estimates and global routing. The routing stage pads the
+# rest on its own estimates, and the ECO stage on extracted wires.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
 

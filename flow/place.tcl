@@ -167,6 +167,7 @@ set first_stages {}
 foreach flop $flops {
   if {[samples_other_domain $flop domain]} {
     lappend first_stages [$flop getName]
+    odb::dbBoolProperty_create $flop scan_first_stage 1
   }
 }
 

@@ -22,10 +22,14 @@ estimate_parasitics -global_routing
 report_corner_slack "Route: global" $scenes
 
 # REPAIR ON GLOBAL ROUTES
+# A hold margin just under zero repairs only the ends that miss, without the
+# padding that the repair otherwise keeps in hand for the wires to come. The
+# ECO stage repairs hold on extracted wires, which needed a fifth of the
+# buffers that padding here had added.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin -0.1
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

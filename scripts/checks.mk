@@ -34,7 +34,7 @@ define run_check
 	  if [ $$status -ne 0 ]; then echo "$(2): failed, see $(CHECK_DIR)/$(2).log"; fi; exit $$status
 endef
 
-check-fanout check-util check-balance check-clock check-cases: ROUTER_THREADS = 2
+check-fanout check-util check-balance check-clock check-cases hold-report: ROUTER_THREADS = 2
 
 # NETLIST AND DATABASE CHECKS
 check-fanout: $(FANOUT_DB)
@@ -97,3 +97,14 @@ check-cases:
 	  $(ROUTER_RUN) scripts/fanout_check.tcl,fanout,^Fanout:.*(over|above|FAIL)|^FAIL)
 	$(call expect_failure,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_NETLIST=tests/cases/stage_unbalanced.v \
 	  CHECK_TOP=stage_unbalanced CHECK_SDC=tests/cases/stage_unbalanced.sdc $(ROUTER_RUN) scripts/stage_balance.tcl,stage_balance,^Balance:.*|^FAIL)
+
+# HOLD BUFFER REPORT
+# Not a check: counts the hold buffers of a database by path class.
+HOLD_DB ?= build/pnr/7_final.odb
+
+.PHONY: hold-report
+hold-report: $(HOLD_DB)
+	@mkdir -p $(CHECK_DIR)
+	PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$< $(ROUTER_RUN) scripts/hold_classes.tcl > $(CHECK_DIR)/hold_classes.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/hold_classes.log; exit 1; }
+	@grep -h '^Hold buffers:' $(CHECK_DIR)/hold_classes.log
