@@ -237,7 +237,7 @@ check-flow: $(PNR_DIR)/4_place.odb
 CI_CORES ?= 8
 
 .PHONY: ci ci-bench ci-early check-flow
-ci: ci-bench ci-flow check-flow
+ci: ci-bench ci-flow check-flow check-cases
 	$(MAKE) equiv NETLIST=$(PNR_DIR)/4_place.v
 	$(MAKE) ci-early
 

@@ -77,7 +77,8 @@ check-scan: $(SCAN_NETLIST) $(CHECK_MODELS)
 
 # BAD INPUTS
 # Each own check runs on an input of tests/cases that breaks its rule, and
-# must fail on it.
+# must fail on it. The utilization check runs on the placed database against
+# a band that it does not meet.
 CASES_DIR := $(CHECK_DIR)/cases
 
 define expect_failure
@@ -89,9 +90,11 @@ define expect_failure
 endef
 
 .PHONY: check-cases
-check-cases:
+check-cases: $(UTIL_DB)
 	$(call expect_failure,PLATFORM_DIR=$(CHECK_PLATFORM) $(PYTHON) scripts/check_floorplan.py --pins-only \
 	  --floorplan-pins tests/cases/notch_pins_floorplan.txt tests/cases/notch_pins.def,floorplan_pins,^FAIL)
+	$(call expect_failure,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$(UTIL_DB) UTILIZATION_BAND="40 45" \
+	  $(ROUTER_RUN) scripts/utilization.tcl,utilization_band,^Utilization: the L core starts)
 	$(call expect_failure,$(PYTHON) scripts/vt_share.py tests/cases/vt_slvt_heavy.v,vt_share,SLVT|FAIL)
 	$(call expect_failure,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_NETLIST=tests/cases/fanout_long.v CHECK_TOP=fanout_long \
 	  $(ROUTER_RUN) scripts/fanout_check.tcl,fanout,^Fanout:.*(over|above|FAIL)|^FAIL)

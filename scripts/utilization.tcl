@@ -78,7 +78,8 @@ foreach inst [$block getInsts] {
 # quarter limit, come from the flow's settings.
 set limit [expr {[info exists ::env(UTILIZATION_QUARTER_LIMIT)] && $::env(UTILIZATION_QUARTER_LIMIT) ne "" ?
                  $::env(UTILIZATION_QUARTER_LIMIT) : 100 * $::quarter_limit}]
-lassign $::utilization_band band_low band_high
+set band [expr {[info exists ::env(UTILIZATION_BAND)] ? $::env(UTILIZATION_BAND) : $::utilization_band}]
+lassign $band band_low band_high
 puts [format "Utilization: %-11s %10s %10s %10s %8s" part area_um2 cells_um2 macros_um2 percent]
 set over {}
 set l_area 0.0
