@@ -61,6 +61,8 @@ module siamang_rbf_tb;
 
   // RUN STATE
   localparam longint WATCHDOG_CYCLES = 120000;
+  localparam int     DEEP_FRAMES     = 8210;
+  localparam int     DEEP_SIGNAL     = 8192;     // first frame that the deep line checks for signal
   localparam int     ERROR_LIMIT     = 20;
   localparam int     APB_TIMEOUT     = 200;
 
@@ -70,6 +72,7 @@ module siamang_rbf_tb;
   rbf_model    model;
   rbf_random   random;
   longint      cycle;
+  longint      watchdog;
   int          errors;
   bit          finished;
 
@@ -463,6 +466,8 @@ module siamang_rbf_tb;
   int     coherent_beats;
   bit [31:0] coherent_peak;
   bit [31:0] coherent_peak_expected;
+  longint deep_from;
+  int     deep_beats;
   int     point_delay;
   longint target_start [2];       // focused line, then the same echoes unfocused
   int     target_peak [2];
@@ -539,6 +544,7 @@ module siamang_rbf_tb;
       fail($sformatf("unexpected beat: beam %0d data %h", psum_out_beam, psum_out_data));
     end
     if (psum_out_valid && cycle >= count_from && cycle < count_to) beats_counted++;
+    if (has_beat && expect_beat.known && psum_out_data != 0 && cycle >= deep_from) deep_beats++;
     if (psum_out_valid && psum_out_beam == 3'd0) track_target();
   endfunction
 
@@ -586,7 +592,7 @@ module siamang_rbf_tb;
     drive_upstream();
     check_outputs(ready);
 
-    if (cycle > WATCHDOG_CYCLES && !finished) begin
+    if (cycle > watchdog && !finished) begin
       fail("watchdog: the run did not finish");
       finish_run();
     end
@@ -898,6 +904,7 @@ module siamang_rbf_tb;
 
   task automatic test_steer_window();
     longint start;
+    longint stream_end;
     profile_edges(16);
     configure();
     start = cycle + 40;
@@ -909,6 +916,27 @@ module siamang_rbf_tb;
     wait_until(start + 25 * 480);
     check_status(STATUS_UNDERRUN, 1);
     $display("NOTE beams skipped in the free write window: %0d", model.beams_free);
+
+    // Deep line. Every focus start is 2047, and the focus error term then reaches exactly 2^16
+    // at depth 8,176 (frame 8,192) as F falls from 65 to 64. The line starts only after the
+    // delayed stream of the previous line has ended, because a late beat would shift the beat
+    // index of its channel.
+    foreach (generators[k]) generators[k].stop = cycle;
+    stream_end = cycle + next_delay + 200;
+    for (int c = 0; c < CHANNELS; c++) begin
+      profile_focus[c] = 2047;
+      write_reg(12'(12'h100 + 4 * c), profile_focus[c]);
+    end
+    write_reg(12'h008, 1);
+    next_delay = 0;
+    wait_until(stream_end);
+    start = cycle + 40;
+    plan_line(start);
+    deep_from = start + 25 * DEEP_SIGNAL + 22;
+    watchdog = start + 25 * DEEP_FRAMES + 1000;
+    wait_until(start + 25 * DEEP_FRAMES);
+    $display("NOTE beam sums with signal from frame %0d of the deep line: %0d", DEEP_SIGNAL, deep_beats);
+    if (deep_beats < 4 * (DEEP_FRAMES - DEEP_SIGNAL - 1)) fail($sformatf("only %0d beam sums with signal in the deep frames", deep_beats));
   endtask
 
   task automatic change_shadow(int step);
@@ -950,6 +978,7 @@ module siamang_rbf_tb;
 
   task automatic test_core_reset();
     longint start;
+    longint frame_start;
     int stalled;
     longint release_cycle;
     bit [31:0] data;
@@ -1023,12 +1052,17 @@ module siamang_rbf_tb;
     // Bank 0 holds marked beats of channel 1 in its queue at the third reset. A line starts in
     // the first cycle after it, and channel 1 never sends its marked beat, so every pair of
     // channel 1 stays masked. A queued beat that outlived the reset would unmask beat 0.
+    // The beats arrive after the write slots of one frame and the logic enters reset in slot 18
+    // of the next, so the bank has written one to three of them by then. The stream stops 100
+    // frames earlier, so that no pair of bank 0 is read while the marked beats wait.
     foreach (generators[k]) generators[k].stop = cycle;
-    wait_until(cycle + 400);
-    flood(1, cycle + 5, QUEUE_HOLD, 1, QUEUE_HOLD);
-    wait_until(cycle + 6 + QUEUE_HOLD);
+    wait_until(cycle + 25 * 100);
+    frame_start = start + START_TO_READ + profile_offset;
+    frame_start = frame_start + 25 * ((cycle - frame_start) / 25 + 2);
+    flood(1, frame_start, QUEUE_HOLD, 1, QUEUE_HOLD);
+    wait_until(frame_start + QUEUE_HOLD + 1);
     if (presenting || fifo.size() != 0) fail("the marked beats of channel 1 were not all taken before the reset");
-    core_reset(cycle + 1, 30);
+    core_reset(frame_start + 15, 30);
     next_unmarked = 1;
     plan_line(reset_high + 3);
     flood(1, reset_high - 5, 20, 1, 0);
@@ -1209,6 +1243,7 @@ module siamang_rbf_tb;
   // RUN
   initial begin
     cycle = -1;
+    watchdog = WATCHDOG_CYCLES;
     errors = 0;
     finished = 1'b0;
     rst_n = 1'b0;
@@ -1245,6 +1280,8 @@ module siamang_rbf_tb;
     reset_high = 60;
     count_from = NEVER;
     count_to = NEVER;
+    deep_from = NEVER;
+    deep_beats = 0;
     beats_counted = 0;
     beats_skipped = 0;
     offered_after_reset = 0;
