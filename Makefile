@@ -193,6 +193,8 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(PNR_DIR)/7_final_%.spef
 handoff: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES)
 
+include scripts/handoff.mk
+
 # SIGN-OFF
 # Every result is rebuilt as needed, then the full sign-off and the own checks
 # run, and each that failed is listed at the end.

@@ -4,11 +4,20 @@ Siamang-RBF integration notes
 Four slices form the receive beamformer of a 128-element probe. Slice ``k``
 (0 to 3) takes elements ``32k`` to ``32k + 31``, and its ``psum_out`` feeds
 the ``psum_in`` of slice ``k + 1``. The last slice's ``psum_out`` carries the
-four beam sums of every sample time to the imaging pipeline. This note lists
-what the chip must provide so that the cascade keeps its fixed latencies.
+four beam sums of every sample time to the imaging pipeline. Each slice is a
+flat ASAP7 block of 254.88 x 158.76 um with the north-east quarter left free
+for the front-end deserializer. These notes give what the chip must provide
+and what it can rely on beyond what the hand-off views state.
 
-Cascade set-up
---------------
+Figures that depend on the layout are collected in `Figures of the present
+layout`_ at the end, each with the run or report that gave it. The other
+sections refer to that table, so a new layout changes only the table.
+
+Cascade
+-------
+
+Hook-up
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -34,65 +43,125 @@ Cascade set-up
      - 64
      - 96
 
-The partial sum takes two cycles from ``psum_in`` to ``psum_out``, so each
-slice runs two cycles after the one before it. The ``psum_out`` of slice
-``k`` must reach the ``psum_in`` pins of slice ``k + 1`` in the same cycle,
-within the 400 ps output and 400 ps input budgets. Every slice must get the
-same ``COMMON_DELAY``, ``APERTURE_MIN``, ``APERTURE_GROWTH``, ``ORIGIN`` and
-window, since the aperture and the depth count are global quantities.
+- ``psum_out_valid``, ``psum_out_data`` and ``psum_out_beam`` of slice ``k``
+  connect to ``psum_in_valid``, ``psum_in_data`` and ``psum_in_beam`` of
+  slice ``k + 1``, with no register between them.
+- Slice 0 ignores its ``psum_in`` because ``CONTROL.HEAD`` is set, so its
+  inputs can be tied low.
+- All four slices share ``clk`` and ``line_start``, and ``line_start`` must
+  reach every slice in the same cycle.
+- ``COMMON_DELAY``, ``APERTURE_MIN``, ``APERTURE_GROWTH``, ``ORIGIN`` and the
+  window must be the same in every slice, since the depth count and the
+  aperture are global quantities. ``FOCUS_START`` and ``STEER`` belong to the
+  elements of each slice.
+- ``psum_out_beam[2]`` is always 0, and ``apb_penable``, ``apb_pwdata[31:16]``
+  and ``s_axis_tdata[63:61]`` are not read. Their pins exist and can be tied.
 
-The sum of beam ``b`` of frame ``n`` leaves the last slice in cycle
-``t + 6 + 25n + 4b + 22``, where ``t`` is the cycle in which ``line_start``
-was high at the pins.
+Fixed latencies
+~~~~~~~~~~~~~~~
 
-Line start
-----------
+The partial sum takes 2 cycles from ``psum_in`` to ``psum_out`` (the
+specification allows 4), and a beam's sum reaches ``psum_out`` 9 cycles after
+the beam's last bank read and 12 after its first (the specification allows
+13). Both are fixed. A slice never waits for its upstream sum, and a missing
+or mistagged one is replaced by the slice's own sum.
 
-- ``line_start`` is a one-cycle strobe in the ``clk`` domain, at the
-  transmit, and must reach every slice in the same cycle.
-- Successive line starts must be a whole number of 25-cycle frames apart,
-  as the transmit is locked to the 40 MHz sample clock. An off-grid line
-  start re-phases the grid, cuts the current frame and sets
-  ``STATUS.OFF_GRID``.
-- Per-line parameters are written into the shadow set of every slice during
-  the previous line, then ``COMMIT`` is written in every slice, all within
-  one line. A slice whose commit is not armed at a line start keeps its old
-  set for the whole line.
+With ``t`` the cycle in which ``line_start`` is high at the pins, slice ``k``
+sends the sum of beam ``b`` of frame ``n`` in cycle::
 
-Deserializer stream
--------------------
+    t + 2k + 25n + 4b + 22
 
+and the last slice in cycle ``t + 28 + 25n + 4b``. Slice ``k + 1`` expects
+its upstream sum in the same cycle in which slice ``k`` sends it, so the link
+between two slices is a path of one cycle at 1.0 GHz. The time left for its
+wire is in the figures table, and the section on `Port budgets`_ derives it.
+
+Committing per-line parameters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Per-line parameters go into the shadow set of each slice, and writing 1 to
+``COMMIT.PENDING`` makes the next ``line_start`` copy it to the active set.
+To switch all four slices at the same line start, software must:
+
+- Write the shadow sets and ``COMMIT`` of every slice after cycle ``t + 16``
+  of the present line, by which slice 3 (offset 6) has started the line's
+  schedule (cycle ``t + 10 + O`` of a slice with offset ``O``).
+- Have every one of those APB writes completed before the next
+  ``line_start``.
+
+A write that completes after a line start but began before cycle ``t + 16`` of
+that line may or may not reach it. ``COMMIT.PENDING`` reads 0 once the copy
+has happened. A slice whose commit was not armed keeps its old set for the
+whole line, and its part of every beam sum then follows the old parameters.
+
+Line start and stream
+---------------------
+
+- ``line_start`` is a one-cycle strobe in the ``clk`` domain at the transmit.
+- Successive line starts must be a whole number of 25-cycle frames apart, as
+  the transmit is locked to the 40 MHz sample clock. An off-grid line start
+  re-phases the grid, cuts the current frame and sets ``STATUS.OFF_GRID``.
 - The deserializer restarts every channel's beat grid at the transmit and
   sets TDATA bit 60 on the first beat of each channel in the line. That beat
   carries the line-relative samples 0 to 4.
 - Beat ``b`` of a channel carries samples ``4b`` to ``4b + 4``. It must not
-  be offered before frame ``4b + 4`` of the line (when its last sample has
-  been taken), and it should be offered within five frames after that, so
-  that the fixed latency ``L`` of 16 samples covers it.
+  be offered before frame ``4b + 4`` of the line, when its last sample has
+  been taken, and it should be offered within five frames after that, so
+  that the fixed latency of 16 samples covers it.
 - On average the stream must carry one beat per bank and frame (32 beats per
-  100 cycles). The skid buffer and the five-beat queues absorb a round of
-  all 32 channels in any order. A burst that fills a queue stalls the stream
+  100 cycles). The skid buffer and the five-beat queues absorb a round of all
+  32 channels in any order. A burst that fills a queue stalls the stream
   through ``s_axis_tready``.
-- A marked beat must arrive at least 35 cycles after the ``line_start`` of
-  its line. The first beat is complete only four sample times (100 cycles)
-  after the transmit, so a deserializer that keeps the rule above always
-  meets this one.
+- A marked beat must arrive at least 35 cycles after the ``line_start`` of its
+  line. The first beat is complete only four sample times (100 cycles) after
+  the transmit, so a deserializer that keeps the rule above meets this one.
 
-Resets
-------
+Power-up and resets
+-------------------
 
-- ``rst_n`` and ``apb_rst_n`` are asynchronous at the pins and synchronized
-  inside. ``clk`` must run while ``rst_n`` is low for at least four cycles.
-- A core reset alone stops the slice's output until the next line start.
-  The slices after it see missing upstream sums, send their own sums and set
-  ``STATUS.CASCADE_MISS`` until then.
-- Configuration registers (``CONTROL``, ``ELEMENT_BASE``) and ``COMMIT`` are
-  cleared by a core reset and must be written again before the next line.
-  The parameter sets and the window are kept.
-- An APB reset alone does not disturb the data path.
+Both resets are asynchronous at the pins. Each passes a two-flop synchronizer
+and one more flop into its own domain, and the logic resets synchronously.
 
-Clocks and test
----------------
+At power-up:
+
+1. Start ``clk`` and ``apb_clk`` while ``rst_n`` and ``apb_rst_n`` are low.
+2. Hold ``rst_n`` low for at least four ``clk`` cycles and ``apb_rst_n`` low
+   for at least four ``apb_clk`` cycles. The order in which they rise is
+   free.
+3. Write ``CONTROL``, ``ELEMENT_BASE``, the shadow set and the window, then
+   ``COMMIT``, and only then give the first ``line_start``.
+
+The APB handshake toggles have no reset. During a core reset the core copies
+the synchronized request toggle into its acknowledge toggle, so the two agree
+after four ``clk`` cycles. A shorter core reset at power-up can leave them
+unequal, and the core would then take the power-up contents of the request
+registers as an access. After power-up the parameter sets and the window are
+undefined until written and committed.
+
+A core reset alone (``rst_n`` low):
+
+- It clears the queues, the line state, every inside-aperture bit, the
+  status bits, ``COMMIT``, ``CONTROL`` and ``ELEMENT_BASE``.
+- It keeps the shadow and active parameter sets and the window.
+- It holds ``s_axis_tready`` and ``psum_out_valid`` low and ignores
+  ``psum_in`` from the cycle in which the reset reaches the logic.
+- It answers every APB access with ``apb_pslverr`` and no other effect.
+
+After it the slice drops each channel's beats until that channel's marked
+beat and sends nothing until the next ``line_start``. Until then the slices
+after it send their own sums and set ``STATUS.CASCADE_MISS``. Because
+``CONTROL`` is cleared, the slice runs as a middle slice at offset 0 until
+software writes ``CONTROL`` and ``ELEMENT_BASE`` again, which must happen
+before the next line start.
+
+An APB reset alone (``apb_rst_n`` low) holds ``apb_pready`` low and resets
+the slave. The data path keeps running, and an access already in the core
+completes there. After the reset the slave starts a new access only when the
+synchronized acknowledge equals its request, so no access is lost or made up.
+An access that was in progress on the bus must be started again.
+
+Clocks and timing
+-----------------
 
 .. list-table::
    :header-rows: 1
@@ -107,15 +176,394 @@ Clocks and test
      - 100 MHz, asynchronous to ``clk``
      - 100 MHz, in phase with ``clk``
 
-``scan_en`` selects shift on all 32 chains and opens every clock gate.
-``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``.
+Each clock has its own tree from its pin. The Liberty views carry the tree
+as a minimum and maximum clock tree path from the clock pin to the internal
+registers. Timed with propagated clocks, the views count every arc from the
+clock pin, with the tree included. Timed with ideal clocks, sta takes the
+tree off, so the arcs then refer to the internal registers. To line the
+block's registers up with the chip's, the chip's tree should reach the
+block's ``clk`` pin earlier than its own registers by about the block's
+insertion delay (see the figures table).
+
+Between ``clk`` and ``apb_clk`` every path is bounded to 1000 ps and has no
+hold check. The register handshake needs no phase relation between the two
+clocks in functional mode, and none is checked.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are external delays in ps, taken from ``constraints/func.sdc``
+and ``constraints/shift.sdc``. The minimum is 0 for every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Shift mode
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tdest``
+     - ``clk``
+     - 500
+     -
+     - 4000
+   * - ``s_axis_tready``
+     - ``clk``
+     -
+     - 500
+     - 4000
+   * - ``psum_in_*``
+     - ``clk``
+     - 400
+     -
+     - 4000
+   * - ``psum_out_*``
+     - ``clk``
+     -
+     - 400
+     - 4000
+   * - ``line_start``
+     - ``clk``
+     - 550
+     -
+     - 4000
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - ``apb_clk``
+     - 4000
+     -
+     - 4000
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_clk``
+     -
+     - 4000
+     - 4000
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 500
+     - 500
+     - 4000
+   * - ``rst_n``, ``apb_rst_n``
+     - none
+     - at most 1000 ps from the pin to the first synchronizer stage
+     -
+     - same
+
+``scan_en`` is held at 0 in functional mode and at 1 in shift mode, and has
+no budget.
+
+Each budget is measured from the mean clock arrival of the built tree, as
+the sign-off's helper ``at_mean_arrival`` gives it, and not from the clock
+pin. The hand-off SDC writes that as a number with ``-reference_pin``. Every
+``clk`` port delay refers to the clock pin of one register whose arrival is
+nearest the mean, and every ``apb_clk`` port delay to another. An input delay
+of 500 ps therefore means that the data reaches the pin 500 ps after the clock
+edge reaches the reference register, that is 500 ps plus the reference
+arrival after the edge at the block's ``clk`` pin. The reference pins and
+their arrival at SS and FF are in the figures table. The pin names change
+with every layout, and the hand-off SDC is written again with them.
+
+For the cascade link, the worst setup slack of ``psum_out`` at SS
+(``S_out``) fixes the latest arrival at the output pins as
+``1000 - 30 - 400 - S_out`` ps after the reference arrival, and the worst
+setup slack of ``psum_in`` (``S_in``) fixes the latest arrival that the next
+slice accepts as ``400 + S_in`` ps after its reference arrival. The wire
+between the slices and the skew between their reference arrivals must then
+fit in ``S_out + S_in - 170`` ps at SS. At FF the worst hold slacks give a
+margin of ``H_out + H_in`` ps against that skew. Both sums are in the figures
+table.
+
+Besides the port delays, the hand-off SDC holds the block's own analysis
+settings: 30 ps setup and 10 ps hold uncertainty, a 5% early and late derate
+on every cell and net, a 10% derate on the SRAMs, the ``BUFx4_ASAP7_75t_R``
+driving cell and 3 fF loads on the ports, ``scan_en`` held by case analysis,
+the bound between the clocks and the bound on the reset pins. They serve a
+flat timing run of the block's netlist. Chip timing with the Liberty views
+uses the chip's own constraints instead.
 
 Physical
 --------
 
-The block is L-shaped. The abstract LEF describes the outline as a box with
-the north-east quarter cut out, so that the deserializer's hard macro can be
-placed in the notch. Signals stay on M1 to M7, so the chip may route M8 and
-M9 over the block only for power. The block's supply pins are on M9.
-The IR-drop limit of the requirements (3% per rail) covers the block's own
-grid from its M9 pins, and the chip's share must be budgeted on top of it.
+Outline and abstract
+~~~~~~~~~~~~~~~~~~~~
+
+The die is the box from (0, 0) to (254.88, 158.76) um. The notch is the
+quarter from (127.44, 79.38) to the north-east corner, and the block is the L
+that remains. The kit's technology LEF has no OVERLAP layer, so the
+abstract's SIZE covers the whole box. The L is drawn by obstructions clipped
+to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Over the L
+     - Over the notch
+   * - M1 to M7, and the threshold-voltage implant layers
+     - blocked, except a gap from each stream pin to the notch edge
+     - free
+   * - M8
+     - the block's own straps only
+     - free
+   * - M9
+     - the block's supply pins only
+     - free
+
+No obstruction of any layer lies over the notch, so the chip places the
+deserializer there and routes it on every layer. The stream pins sit just
+inside the notch edges, and each has a gap in its layer's obstruction out to
+the edge, through which the chip's wire reaches it.
+
+Over the L the chip may run its power on M8 between the block's straps and on
+M9 onto the block's supply pins. Signals of the block stay on M1 to M7. The
+abstract leaves M8 and M9 open to the chip's router, but the block's
+parasitics and timing include no chip wire over it, so we expect only the
+chip's power there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 supply pins (vertical, 1.6 um wide)
+     - M8 straps (horizontal, 1.6 um wide)
+   * - ``VDD``
+     - 12, centred at x = 14.0 + 21.6 i um (i = 0 to 11)
+     - 7, centred at y = 8.6 + 21.6 j um (j = 0 to 6)
+   * - ``VSS``
+     - 12, centred at x = 10.8 + 21.6 i um (i = 0 to 11)
+     - 8, centred at y = 5.4 + 21.6 j um (j = 0 to 7)
+
+The six pairs of M9 pins west of the notch run from y = 1.071 to 157.689 um.
+The six east of it stop at y = 78.38 um, 1 um short of the notch. The M8
+straps below the notch run from x = 4.0 to 253.0 um, and those above y = 79.38
+um end at x = 124.5 um. These shapes follow from the grid in ``flow/pdn.tcl``
+(M8 and M9 straps 1.6 um wide at a 21.6 um pitch) and were read from the
+abstract. The static IR-drop limit of the specification (3% per rail) covers
+the block's own grid with ideal supplies at these M9 pins, so the chip's drop
+to them adds to the block's and must be budgeted on top.
+
+The GDS holds the nine SRAM instances (``fakeram_256x64`` eight times,
+``fakeram7_64x28`` once) as empty cells, because the platform has no SRAM
+layout. The chip's GDS merge must supply their layout. Every pin of the
+abstract has a text label in the GDS.
+
+Pins
+~~~~
+
+Positions are pin centres in um along the edge, from the abstract. The stream
+pins are placed on tracks by the floorplan and no later stage moves them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``psum_in_valid``, ``psum_in_beam[2:0]``
+     - west
+     - M4
+     - y = 57.8 to 58.9
+   * - ``psum_in_data[31:0]``
+     - west
+     - M4
+     - y = 73.6 to 76.6
+   * - ``psum_out_beam[2:0]``, ``psum_out_valid``
+     - east
+     - M4
+     - y = 60.0 to 73.3
+   * - ``psum_out_data[31:0]``
+     - east
+     - M4
+     - y = 73.6 to 76.6
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdest[4:0]``
+     - notch, west side (x = 127.44)
+     - M4
+     - y = 79.8 to 81.4
+   * - ``s_axis_tdata[27:0]``
+     - notch, west side (x = 127.44)
+     - M4
+     - y = 81.7 to 88.9
+   * - ``s_axis_tdata[63:28]``
+     - notch, south side (y = 79.38)
+     - M5
+     - x = 127.8 to 134.9
+   * - ``line_start``
+     - south
+     - M5
+     - x = 49.5
+   * - ``apb_*`` except ``apb_penable`` and ``apb_pwdata``
+     - south
+     - M5
+     - x = 63.2 to 72.2
+   * - ``apb_pwdata[31:0]``, ``apb_penable``
+     - south
+     - M5
+     - x = 2.2 to 121.4
+   * - ``rst_n``, ``clk``
+     - south
+     - M5
+     - x = 120.6, 123.4
+   * - ``scan_en``
+     - north
+     - M5
+     - x = 83.7
+   * - ``scan_in[31:0]``
+     - north
+     - M5
+     - x = 2.2 to 125.4
+   * - ``scan_out[31:0]``
+     - north
+     - M5
+     - x = 121.1 to 124.8
+   * - ``VDD``, ``VSS``
+     - over the L
+     - M9
+     - see above
+
+Test
+----
+
+``scan_en`` high selects shift on all 32 chains and opens every clock gate
+through its test enable. ``scan_in[i]`` and ``scan_out[i]`` are the ends of
+chain ``i``. The chains are balanced to within one flop. Every scan flop of
+the kit passes its data on inverted (it has a QN output only), so a chain's
+polarity follows the parity of its length and of the inverters on its links.
+The tester must expect ``scan_out[i]`` inverted for an inverting chain. The
+scan check (``scripts/scan_chains.py``) reports length and polarity for each
+chain, and the figures table gives them for the present layout.
+
+Chain 0 starts with the ``apb_clk`` flops and passes into the ``clk`` domain
+through the lockup latch ``scan_lockup_0``, which is clocked by ``apb_clk``.
+Every other chain holds ``clk`` flops only. The lockup latch needs both clocks
+driven in phase, as the shift mode assumes.
+
+In shift mode the tester must meet the 4000 ps budgets of every port, with
+0 ps minimum, against the same reference registers as in functional mode:
+
+- Inputs, ``scan_in`` among them, may change from the reference arrival on
+  and must be stable no later than 4 ns after it.
+- Outputs, ``scan_out`` among them, are valid from 6 ns after the reference
+  arrival until the next edge reaches the reference register.
+
+``scan_en`` is a constant in each mode, and no mode times its change. The
+tester should therefore change it only while both clocks are stopped.
+
+Estimates and what was not checked
+----------------------------------
+
+- The SRAM views are typical only, with a 10% derate in the constraints.
+  Every slack through an SRAM, in the netlist timing and in the block's
+  Liberty views, is an estimate.
+- Power and static IR drop rest on the stated SRAM power (1.5 mW a bank,
+  0.3 mW for the window memory) and on an activity from a run without cell
+  delays, so both are estimates. The IR drop is static with ideal supplies
+  at the M9 pins. Dynamic drop and electromigration were not analysed.
+- The slow and fast SPEF are extracted with one set of RC rules and are the
+  same file, so the fast corner differs from the slow one only by its cells.
+- The kit's FF Liberty has arcs that its SS cells lack for the XOR2, XNOR2
+  and HAxp5 cells, and openroad drops those arcs, so those cells are not
+  timed from the FF view in full.
+- The read-back could not time the hand-off shift SDC. With ``scan_en`` held
+  at 1, openroad (26Q2) and sta (3.1.0) disable the clock gates' rising
+  ``CLK`` to ``GCLK`` arc, which has no condition in the kit's Liberty, in
+  favour of the conditional falling arc. Only the falling edge of ``clk``
+  then reaches the gated registers, the reference pin has no rising arrival,
+  and 16,945 endpoints are left unconstrained. The shift-mode figures of the
+  sign-off were not confirmed by the read-back.
+- Functional mode times each clock alone and cuts hold between them. In a
+  capture cycle with both clocks in phase from the tester, hold between
+  ``apb_clk`` and ``clk`` registers is not checked.
+- DRC ran on a sample of windows (84 of 416 in run ``signoff_pass``). The
+  SRAMs are black boxes from their LEF in DRC and LVS, LVS traced metal to
+  the cells' pins without extracting devices, and the kit has no antenna
+  rules.
+- Crosstalk was not analysed, and no chip wire over the block was modelled.
+
+Figures of the present layout
+-----------------------------
+
+These figures change with every layout. The rows marked read-back come from
+the read-back of the hand-off views (``scripts/handoff.mk``, target
+``handoff-readback``, which writes ``build/handoff_readback/summary.txt``),
+here of the views whose netlist has the sha256 prefix 037e2dd57bf4. Slacks
+and times are in ps, SS at the slow corner with the slow SPEF and FF at the
+fast corner with the fast SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - From
+   * - Worst setup slack, functional mode, SS
+     - +43.1
+     - read-back, timing ``func``
+   * - Worst hold slack, functional mode, FF
+     - +9.9
+     - read-back, timing ``func``
+   * - ``clk`` insertion, every sink including the SRAMs
+     - 160.0 to 257.8 at SS, 93.6 to 153.8 at FF
+     - read-back, timing ``func``
+   * - ``apb_clk`` insertion
+     - 47.8 to 59.3 at SS, 28.0 to 34.0 at FF
+     - read-back, timing ``func``
+   * - Clock tree path in the Liberty views, ``clk``
+     - 141.3 to 217.5 (SS), 107.3 to 165.1 (TT), 88.3 to 136.1 (FF)
+     - read-back, Liberty
+   * - Clock tree path in the Liberty views, ``apb_clk``
+     - 41.0 to 45.3 (SS), 30.8 to 33.7 (TT), 25.1 to 27.2 (FF)
+     - read-back, Liberty
+   * - ``clk`` reference pin and its arrival
+     - ``u_regs.g_steer[114].word[0]$_DFF_P_/CLK``, 200.2 to 237.5 at SS,
+       116.7 to 136.9 at FF
+     - read-back, timing ``func``
+   * - ``apb_clk`` reference pin and its arrival
+     - ``apb_rst$_DFF_P_/CLK``, 48.7 to 58.8 at SS, 28.5 to 33.7 at FF
+     - read-back, timing ``func``
+   * - ``psum_in_*`` slack, setup at SS and hold at FF
+     - +228.0 and +17.2 (``psum_in_data``)
+     - read-back, port groups
+   * - ``psum_out_*`` slack, setup at SS and hold at FF
+     - +237.1 (``psum_out_data``) and +55.9 (``psum_out_beam``)
+     - read-back, port groups
+   * - Cascade link, ``S_out + S_in - 170`` at SS and ``H_out + H_in`` at FF
+     - 295.1 and 73.1
+     - from the two rows above
+   * - Stream ingress slack
+     - +99.7 setup (``s_axis_tdest``), +13.5 hold (``s_axis_tdata``)
+     - read-back, port groups
+   * - ``s_axis_tready`` slack
+     - +288.2 setup, +61.1 hold
+     - read-back, port groups
+   * - ``line_start`` slack
+     - +170.9 setup, +24.0 hold
+     - read-back, port groups
+   * - APB slack
+     - +5621.3 setup (``apb_psel``), +12.6 hold (``apb_pwdata``)
+     - read-back, port groups
+   * - ``scan_in`` and ``scan_out`` slack, functional mode
+     - +147.4 and +162.1 setup, +14.6 and +64.8 hold
+     - read-back, port groups
+   * - Shift mode
+     - not timed, see above
+     - read-back, timing ``shift``
+   * - Scan chains
+     - 32 chains; 0 to 8 of 524 flops, true; 9 to 31 of 523, inverting;
+       chain 0 holds the 70 ``apb_clk`` flops and the lockup latch
+     - ``scripts/scan_chains.py`` on the hand-off netlist, and
+       ``build/pnr/reports/5_cts_scan_chains.txt``
+   * - Sign-off setup and hold slack
+     - +51.1 at SS, +7.4 at FF
+     - ``runs/signoff.csv``, run ``signoff_pass`` (an earlier layout)
+   * - Power
+     - 54.9 mW, an estimate
+     - ``runs/signoff.csv``, run ``signoff_pass`` (an earlier layout)
+   * - Static IR drop
+     - 1.86% (13.0 mV), an estimate
+     - run ``signoff_pass`` (an earlier layout)
+   * - Shift mode in the sign-off
+     - setup +921.9, hold +7.4 at FF
+     - README, runs ``signoff_pass`` and ``second_signoff`` (an earlier
+       layout)

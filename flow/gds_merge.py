@@ -41,7 +41,10 @@ unexpected = [name for name in missing if not re.fullmatch(allow_empty, name)]
 for name in missing:
     print("GDS: no drawn layout for %s%s" % (name, "" if name in unexpected else " (black box)"))
 if unexpected:
-    sys.exit("GDS: cells without layout: " + " ".join(unexpected))
+    # KLayout exits with 0 on sys.exit with a message, so the message is
+    # printed and the exit takes a number.
+    print("GDS: cells without layout: " + " ".join(unexpected))
+    sys.exit(1)
 
 save = pya.SaveLayoutOptions()
 save.select_cell(top.cell_index())

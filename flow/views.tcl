@@ -16,10 +16,21 @@ set ::clock_tree_built 1
 
 # SHIFT CONSTRAINTS
 # The written constraints hold the port delays as numbers referred to the
-# built tree, so they need none of the project's helpers.
+# built tree, so they need none of the project's helpers. A constant 1 on
+# scan_en reaches the clock gates' test enables, and OpenSTA then drops the
+# rising arc of the kit's clock gate, which leaves every gated register
+# unclocked. So the view holds the scan flops' enables at 1 instead of the
+# port, and the gates pass the clock as under any enable. scan_en then reaches
+# the gates' test enables as a tester input with the budget of the others.
 if {$view eq "shift"} {
   read_sdc $::env(SHIFT_SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*" *] -filter "name==SE"]
+  set_case_analysis 1 $scan_enables
+  set_input_delay {*}$core_arrival -max $tester_budget [get_ports scan_en]
+  set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
   write_sdc $handoff/${design}_shift.sdc
+  puts "Views: ${design}_shift.sdc with scan_en held at 1 on [llength $scan_enables] scan flop enables"
   exit
 }
 
