@@ -1,6 +1,10 @@
 include = "signoff/siamang_rbf.limits.toml"
 design = "design.json"
 
+# Every step gets four times its default time, so that the RTL comparison
+# proves the focus, interpolation and adder-tree registers.
+patience = 4
+
 # FILES
 [files]
 synth = "build/syn/siamang_rbf.v"
