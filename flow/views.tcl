@@ -55,6 +55,19 @@ if {$view ne "abstract"} {
   source $platform_dir/setRC.tcl
   read_spef [expr {$corner eq "fast" ? "$results/7_final_fast.spef" : "$results/7_final_slow.spef"}]
   write_timing_model -library_name ${design}_$view -cell_name $design $handoff/${design}_$view.lib
+
+  # The SRAMs have typical views only, so every arc through them is an
+  # estimate, which the library's comment says.
+  set handle [open $handoff/${design}_$view.lib]
+  set text [read $handle]
+  close $handle
+  set note "Arcs through the SRAMs rest on their typical-only timing views, at every corner, and are estimates."
+  if {[regsub {comment : "[^"]*";} $text "comment : \"$note\";" text] != 1} {
+    error "no comment line in $handoff/${design}_$view.lib"
+  }
+  set handle [open $handoff/${design}_$view.lib w]
+  puts -nonewline $handle $text
+  close $handle
   puts "Views: $handoff/${design}_$view.lib at the $corner corner"
   exit
 }
