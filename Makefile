@@ -208,7 +208,8 @@ signoff: synth finish handoff
 	@mkdir -p build/signoff && rm -f $(FAILED_LIST) && touch $(FAILED_LIST)
 	signoff run -j $(SIGNOFF_CORES) signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) \
 	  || echo "signoff run signoff/$(DESIGN_NAME).toml" >> $(FAILED_LIST)
-	@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
+	@for check in $(OWN_CHECKS) handoff-readback handoff-readback-cases; do \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
 	@if [ -s $(FAILED_LIST) ]; then echo "Failed:"; sed 's/^/  /' $(FAILED_LIST); exit 1; fi
 	@echo "Sign-off run and own checks passed"
 
