@@ -73,3 +73,48 @@ fix. ``siamang_rbf_layout.png`` is made from the final picture of the flow by
      - 0
      - 0
      - 10,071 um2 of cells, 60,593 placed cells
+   * - `hold_at_cause <hold_at_cause.rst>`_ (trial layouts)
+     - 8ed5de8
+     - full layout, own extraction
+     - +43.0
+     - 0
+     - +9.9
+     - 0
+     - n/a
+     - 671 hold buffers (6,325 before)
+   * - `equivalence_points <equivalence_points.rst>`_
+     - 8ed5de8
+     - RTL comparison only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 159 of 52,167 points on random cycles (749 before)
+   * - `closure_signoff <closure_signoff.rst>`_
+     - 8ed5de8
+     - full sign-off, SIGNOFF PASS
+     - +48.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 9,731 um2 of cells, 55,055 placed cells
+   * - `handoff_readback <handoff_readback.rst>`_
+     - 8ed5de8
+     - hand-off views read back
+     - +43.1
+     - 0
+     - +9.9
+     - n/a
+     - n/a
+     - every view read
+   * - `drc_seeds <drc_seeds.rst>`_
+     - 8ed5de8
+     - DRC, three further draws
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 197 of 416 windows over four draws
