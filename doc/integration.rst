@@ -251,7 +251,8 @@ and ``constraints/shift.sdc``. The minimum is 0 for every port.
      - same
 
 ``scan_en`` is held at 0 in functional mode and at 1 in shift mode, and has
-no budget.
+no budget in functional mode. The hand-off shift SDC gives it the 4000 ps of
+the other tester inputs (see `Test`_).
 
 Each budget is measured from the mean clock arrival of the built tree, as
 the sign-off's helper ``at_mean_arrival`` gives it, and not from the clock
@@ -450,6 +451,15 @@ In shift mode the tester must meet the 4000 ps budgets of every port, with
 ``scan_en`` is a constant in each mode, and no mode times its change. The
 tester should therefore change it only while both clocks are stopped.
 
+The hand-off shift SDC holds the scan flops' ``SE`` pins at 1 rather than
+the ``scan_en`` port. With the port held at 1, the constant reaches the test
+enable of every clock gate, and OpenSTA (3.1.0, and OpenROAD 26Q2) then
+drops the rising ``CLK`` to ``GCLK`` arc of the kit's clock gate, which leaves
+every gated register unclocked. With the enables held at the flops, the gates
+pass the clock as under any enable, and ``scan_en`` reaches their test
+enables as a tester input with the 4000 ps budget. The sign-off times shift
+mode from ``constraints/shift.sdc``, which holds the port.
+
 Estimates and what was not checked
 ----------------------------------
 
@@ -465,17 +475,11 @@ Estimates and what was not checked
 - The kit's FF Liberty has arcs that its SS cells lack for the XOR2, XNOR2
   and HAxp5 cells, and openroad drops those arcs, so those cells are not
   timed from the FF view in full.
-- The read-back could not time the hand-off shift SDC. With ``scan_en`` held
-  at 1, openroad (26Q2) and sta (3.1.0) disable the clock gates' rising
-  ``CLK`` to ``GCLK`` arc, which has no condition in the kit's Liberty, in
-  favour of the conditional falling arc. Only the falling edge of ``clk``
-  then reaches the gated registers, the reference pin has no rising arrival,
-  and 16,945 endpoints are left unconstrained. The shift-mode figures of the
-  sign-off were not confirmed by the read-back.
 - Functional mode times each clock alone and cuts hold between them. In a
   capture cycle with both clocks in phase from the tester, hold between
   ``apb_clk`` and ``clk`` registers is not checked.
-- DRC ran on a sample of windows (84 of 416 in run ``signoff_pass``). The
+- DRC ran on a sample of windows, 84 of 416 in each run; four draws on the
+  release layout covered about 197 of them (``runs/drc_seeds.rst``). The
   SRAMs are black boxes from their LEF in DRC and LVS, LVS traced metal to
   the cells' pins without extracting devices, and the kit has no antenna
   rules.
@@ -546,8 +550,8 @@ fast corner with the fast SPEF.
    * - ``scan_in`` and ``scan_out`` slack, functional mode
      - +147.4 and +162.1 setup, +14.6 and +64.8 hold
      - read-back, port groups
-   * - Shift mode
-     - not timed, see above
+   * - Shift mode, worst setup at SS and hold at FF
+     - +924.6 and +9.9
      - read-back, timing ``shift``
    * - Scan chains
      - 32 chains; 0 to 8 of 524 flops, true; 9 to 31 of 523, inverting;
@@ -555,15 +559,14 @@ fast corner with the fast SPEF.
      - ``scripts/scan_chains.py`` on the hand-off netlist, and
        ``build/pnr/reports/5_cts_scan_chains.txt``
    * - Sign-off setup and hold slack
-     - +51.1 at SS, +7.4 at FF
-     - ``runs/signoff.csv``, run ``signoff_pass`` (an earlier layout)
+     - +48.9 at SS, +9.0 at FF
+     - ``runs/signoff.csv``, run ``closure_signoff``
    * - Power
-     - 54.9 mW, an estimate
-     - ``runs/signoff.csv``, run ``signoff_pass`` (an earlier layout)
+     - 54.7 mW, an estimate
+     - ``runs/signoff.csv``, run ``closure_signoff``
    * - Static IR drop
-     - 1.86% (13.0 mV), an estimate
-     - run ``signoff_pass`` (an earlier layout)
+     - 1.85% (13.0 mV), an estimate
+     - run ``closure_signoff``
    * - Shift mode in the sign-off
-     - setup +921.9, hold +7.4 at FF
-     - README, runs ``signoff_pass`` and ``second_signoff`` (an earlier
-       layout)
+     - setup +924.7, hold +9.0 at FF
+     - run ``closure_signoff``
