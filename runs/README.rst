@@ -90,7 +90,7 @@ fix. ``siamang_rbf_layout.png`` is made from the final picture of the flow by
      - n/a
      - n/a
      - n/a
-     - 159 of 52,167 points on random cycles (749 before)
+     - 159 of 52,167 points on random cycles (749 before; 160 on the release layout)
    * - `closure_signoff <closure_signoff.rst>`_
      - 8ed5de8
      - full sign-off, SIGNOFF PASS
@@ -118,3 +118,12 @@ fix. ``siamang_rbf_layout.png`` is made from the final picture of the flow by
      - n/a
      - 0
      - 197 of 416 windows over four draws
+   * - `release_1_0 <release_1_0.rst>`_
+     - 8ed5de8
+     - clean checkout, full sign-off and release bars, SIGNOFF PASS
+     - +48.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 9,731 um2 of cells, 55,055 placed cells

@@ -102,4 +102,9 @@ lockup latch replaced by a buffer in a copy, since it has no partner in the
 RTL). Those register-by-register runs were made by hand once, on the netlists
 of ``signoff_pass``, and are not part of ``make``. Their reference is read by
 the synthesis front end, so they do not close the sign-off's own reading of
-the 159 points, which the README lists as not fully proven.
+the remaining points, which the README lists as not fully proven.
+
+On the release layout, with ``patience = 4``, the sign-off left 160 points:
+151 bits of ``u_apodize.product_data``, bit 10 of ``x_data`` in four lanes,
+``u_aperture.partial[3][13:10]`` and one bit of ``u_reduce.half_sum``
+(``runs/release_1_0.rst``).
