@@ -69,7 +69,7 @@ $(PNR_DIR)/3_scan.odb: $(PNR_DIR)/3_scan.stamp
 scan_swap: $(PNR_DIR)/3_scan.odb
 
 # PLACEMENT AND SCAN STITCHING
-$(PNR_DIR)/4_place.stamp: $(PNR_DIR)/3_scan.odb $(SDC_FILE) flow/config.tcl flow/place.tcl FORCE
+$(PNR_DIR)/4_place.stamp: $(PNR_DIR)/3_scan.odb $(SDC_FILE) flow/config.tcl flow/place.tcl flow/scan.tcl FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def $(PNR_DIR)/4_place.v &: $(PNR_DIR)/4_place.stamp
@@ -88,7 +88,7 @@ reports: $(PNR_DIR)/4_place.png $(PNR_DIR)/4_place.def
 # CLOCK TREE
 STAGE_INPUTS = flow/config.tcl flow/corners.tcl $(SHIFT_SDC_FILE)
 
-$(PNR_DIR)/5_cts.stamp: $(PNR_DIR)/4_place.odb $(SDC_FILE) $(STAGE_INPUTS) flow/cts.tcl FORCE
+$(PNR_DIR)/5_cts.stamp: $(PNR_DIR)/4_place.odb $(SDC_FILE) $(STAGE_INPUTS) flow/cts.tcl flow/scan.tcl FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/5_cts.stamp

@@ -200,31 +200,7 @@ report_corner_slack "Clock tree: built" $scenes
 # nearest first, and the order is cut into chains of equal length as before.
 # The ports, their buffers and the lockup latch stay, and no chain or run
 # ends on a synchronizer's first stage, which the placement stage marked.
-proc flop_domain {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [driver_inst $net]
-    if {$driver eq {}} {
-      break
-    }
-    set next [$driver findITerm CLK]
-    if {$next eq "NULL"} {
-      set next [$driver findITerm A]
-    }
-    set net [$next getNet]
-  }
-  error "no clock port found for [$flop getName]"
-}
-
-proc first_stage {flop} {
-  set property [odb::dbBoolProperty_find $flop scan_first_stage]
-  return [expr {$property ne "NULL" && [$property getValue]}]
-}
+source [file dirname [info script]]/scan.tcl
 
 proc nearest_first {items x y} {
   set ordered {}
@@ -251,7 +227,7 @@ proc leaf_order {flops} {
   foreach flop $flops {
     lappend leaf([[[$flop findITerm CLK] getNet] getName]) $flop
   }
-  set keyed {}
+  set centres {}
   foreach name [array names leaf] {
     set sum_x 0.0
     set sum_y 0.0
@@ -261,34 +237,18 @@ proc leaf_order {flops} {
       set sum_y [expr {$sum_y + $y}]
     }
     set count [llength $leaf($name)]
-    set x [expr {$sum_x / $count / $::dbu}]
-    set y [expr {$sum_y / $count / $::dbu}]
-    set stripe [expr {int(floor($y / $::scan_stripe))}]
-    lappend keyed [list $name $stripe [expr {$stripe % 2 ? -$x : $x}]]
+    lappend centres [list $name [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]]
   }
   set ordered {}
   set x 0
   set y 0
-  foreach entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
-    set points [lmap flop $leaf([lindex $entry 0]) {concat [list $flop] [$flop getLocation]}]
+  foreach name [serpentine $centres] {
+    set points [lmap flop $leaf($name) {concat [list $flop] [$flop getLocation]}]
     set members [nearest_first $points $x $y]
     lappend ordered {*}$members
     lassign [[lindex $members end] getLocation] x y
   }
   return $ordered
-}
-
-# A run whose last flop is a first stage swaps it with the nearest one before.
-proc first_stage_off_end {flops} {
-  for {set k [expr {[llength $flops] - 1}]} {$k >= 0} {incr k -1} {
-    if {![first_stage [lindex $flops $k]]} {
-      break
-    }
-  }
-  if {$k < 0} {
-    error "a run of scan flops holds only synchronizer first stages"
-  }
-  return [concat [lreplace $flops $k $k] [list [lindex $flops $k]]]
 }
 
 # Ends of the chains: the net that feeds the first scan input behind each
@@ -319,7 +279,10 @@ array set domain {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lappend flops $inst
-    set domain([$inst getName]) [flop_domain $inst]
+    set domain([$inst getName]) [clock_domain $inst]
+    if {$domain([$inst getName]) ni $scan_clock_order} {
+      error "no scan clock found for [$inst getName]"
+    }
   }
 }
 set order {}
@@ -334,15 +297,7 @@ foreach name $scan_clock_order {
   set order [concat $order $run]
 }
 
-set base [expr {[llength $order] / $scan_chains}]
-set longer [expr {[llength $order] % $scan_chains}]
-set chains {}
-set start 0
-for {set i 0} {$i < $scan_chains} {incr i} {
-  set length [expr {$base + ($i < $longer ? 1 : 0)}]
-  lappend chains [first_stage_off_end [lrange $order $start [expr {$start + $length - 1}]]]
-  incr start $length
-}
+set chains [cut_chains $order $scan_chains]
 
 # Link buffers that placement put on the old links go with them.
 set link_buffers {}

@@ -43,44 +43,7 @@ set_dont_touch scan_en
 global_placement -timing_driven -density $place_density
 
 # SCAN STITCHING
-proc driver_of {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [list port [$bterm getName]]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [list cell $iterm]
-    }
-  }
-  return {none {}}
-}
-
-# A flop belongs to the port that its clock comes from, through clock gates
-# and buffers.
-proc clock_domain {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    lassign [driver_of $net] kind driver
-    if {$kind eq "port"} {
-      return $driver
-    }
-    if {$kind eq "none"} {
-      break
-    }
-    set inst [$driver getInst]
-    set next [$inst findITerm CLK]
-    if {$next eq "NULL"} {
-      set next [$inst findITerm A]
-    }
-    if {$next eq "NULL"} {
-      break
-    }
-    set net [$next getNet]
-  }
-  return unknown
-}
+source [file dirname [info script]]/scan.tcl
 
 # A flop that samples another domain or an asynchronous pin within a few
 # gates is taken for the first stage of a synchronizer. Held data qualified
@@ -122,35 +85,6 @@ proc samples_other_domain {flop domain_of} {
   return 0
 }
 
-# Serpentine order over horizontal stripes, so that neighbours in the order
-# are neighbours on the die.
-proc serpentine {items} {
-  set keyed {}
-  foreach item $items {
-    lassign $item object x y
-    set stripe [expr {int(floor($y / $::scan_stripe))}]
-    set key [expr {$stripe % 2 ? -$x : $x}]
-    lappend keyed [list $stripe $key $object]
-  }
-  set ordered [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
-  return [lmap entry $ordered {lindex $entry 2}]
-}
-
-# The last flop of a chain or of a domain's run, which feeds a port or a
-# lockup latch, is swapped with the nearest one before it that is no first
-# stage.
-proc first_stage_off_end {flops} {
-  for {set k [expr {[llength $flops] - 1}]} {$k >= 0} {incr k -1} {
-    if {[[lindex $flops $k] getName] ni $::first_stages} {
-      break
-    }
-  }
-  if {$k < 0} {
-    error "a run of scan flops holds only synchronizer first stages"
-  }
-  return [concat [lreplace $flops $k $k] [list [lindex $flops $k]]]
-}
-
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -190,17 +124,7 @@ foreach name $scan_clock_order {
 }
 puts [format "Scan: %6d flops taken for synchronizer first stages" [llength $first_stages]]
 
-# Chains of equal length within one flop, cut from the order.
-set base [expr {[llength $order] / $scan_chains}]
-set longer [expr {[llength $order] % $scan_chains}]
-set chains {}
-set start 0
-for {set i 0} {$i < $scan_chains} {incr i} {
-  set length [expr {$base + ($i < $longer ? 1 : 0)}]
-  set chain [lrange $order $start [expr {$start + $length - 1}]]
-  incr start $length
-  lappend chains [first_stage_off_end $chain]
-}
+set chains [cut_chains $order $scan_chains]
 
 proc output_net {iterm name} {
   set net [$iterm getNet]
