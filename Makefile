@@ -194,6 +194,7 @@ handoff: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES)
 
 include scripts/handoff.mk
+include scripts/handshake.mk
 
 # SIGN-OFF
 # Every result is rebuilt as needed, then the full sign-off and the own checks
@@ -201,17 +202,37 @@ include scripts/handoff.mk
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
 CHECKS_MK := scripts/checks.mk
 -include $(CHECKS_MK)
+include scripts/four_state.mk
+-include tools/equivalence.mk
 OWN_CHECKS = $(shell test -f $(CHECKS_MK) && sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(CHECKS_MK) | sort -u)
 FAILED_LIST = build/signoff/failed.txt
 
-signoff: synth finish handoff
+# Release 1.0 is rebuilt first, then the handshake change on its database.
+# Both configurations are signed off, and the own checks run on both layouts.
+HS_CONFIG := signoff/$(DESIGN_NAME)_handshake.toml
+HS_SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)_handshake
+HS_CHECK_VARS = CHECK_DIR=build/scripts_handshake FANOUT_DB=$(HS_PNR)/7_final.odb VT_DESIGN=$(HS_PNR)/final.def \
+  BALANCE_DB=$(HS_PNR)/7_final.odb BALANCE_SPEF=$(HS_PNR)/7_final_slow.spef CLOCK_DEF=$(HS_PNR)/final.def \
+  CLOCK_SPEF=$(HS_PNR)/7_final_slow.spef LATENCY_NETLIST=$(HS_PNR)/final.v SCAN_NETLIST=$(HS_PNR)/final.v
+HS_OWN_CHECKS = check-fanout check-vt check-balance check-clock check-latency check-scan
+HS_READBACK_VARS = HANDOFF_DIR=$(HS_HANDOFF_DIR) READBACK_DIR=build/handoff_readback_handshake \
+  READBACK_CONFIG=$(HS_CONFIG) READBACK_NAME=$(DESIGN_NAME)_handshake
+
+signoff: synth finish handoff handshake
 	@mkdir -p build/signoff && rm -f $(FAILED_LIST) && touch $(FAILED_LIST)
 	signoff run -j $(SIGNOFF_CORES) signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) \
 	  || echo "signoff run signoff/$(DESIGN_NAME).toml" >> $(FAILED_LIST)
-	@for check in $(OWN_CHECKS) handoff-readback handoff-readback-cases; do \
+	signoff run -j $(SIGNOFF_CORES) $(HS_CONFIG) --out $(HS_SIGNOFF_OUT) || echo "signoff run $(HS_CONFIG)" >> $(FAILED_LIST)
+	@for check in $(OWN_CHECKS) handoff-readback handoff-readback-cases check-equivalence check-equivalence-cases; do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
+	@for check in $(HS_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(HS_CHECK_VARS) $$check || echo "$$check (handshake)" >> $(FAILED_LIST); done
+	@for check in check-four-state-handshake check-four-state-handshake-cases handshake-frozen-check \
+	    check-equivalence-handshake; do \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
+	@$(MAKE) --no-print-directory $(HS_READBACK_VARS) handoff-readback || echo "handoff-readback (handshake)" >> $(FAILED_LIST)
 	@if [ -s $(FAILED_LIST) ]; then echo "Failed:"; sed 's/^/  /' $(FAILED_LIST); exit 1; fi
-	@echo "Sign-off run and own checks passed"
+	@echo "Sign-off runs and own checks passed"
 
 early-place: $(PNR_DIR)/4_place.def
 	signoff run -j $(SIGNOFF_CORES) signoff/$(DESIGN_NAME).toml --early $< --out build/signoff_early_place
@@ -239,13 +260,16 @@ check-flow: $(PNR_DIR)/4_place.odb
 # CONTINUOUS INTEGRATION
 CI_CORES ?= 8
 
-.PHONY: ci ci-bench ci-early check-flow
-ci: ci-bench ci-flow check-flow check-cases
+.PHONY: ci ci-bench ci-handshake-bench ci-early check-flow
+ci: ci-bench ci-handshake-bench ci-flow check-flow check-cases
 	$(MAKE) equiv NETLIST=$(PNR_DIR)/4_place.v
 	$(MAKE) ci-early
 
 ci-bench:
 	signoff run -j $(CI_CORES) signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_bench
+
+ci-handshake-bench: handshake-source
+	signoff run -j $(CI_CORES) $(HS_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_handshake_bench
 
 ci-early: $(PNR_DIR)/4_place.def
 	signoff run -j $(CI_CORES) signoff/$(DESIGN_NAME).toml --early $< --out build/signoff_ci_early

@@ -3,7 +3,9 @@ source [file dirname [info script]]/corners.tcl
 
 set corners {slow fast}
 read_corner_views $corners
-read_db $::env(RESULTS_DIR)/6_route.odb
+# A layout change on another design's routed database names it in ECO_INPUT.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$::env(RESULTS_DIR)/6_route.odb"}]
+read_db $input
 set ::clock_tree_built 1
 set scenes [read_mode_constraints $corners]
 source $platform_dir/setRC.tcl
@@ -71,9 +73,12 @@ proc snapshot {} {
 # CHANGES
 # A list of changes, one a line, goes first: "size INSTANCE CELL",
 # "buffer CELL NAME LOAD_PIN..." (a new buffer named NAME ahead of those
-# loads) or "remove INSTANCE" (a buffer). Then, unless the repair is turned
-# off, whatever setup, hold, slew or capacitance misses on extracted wires is
-# repaired with margins of its own.
+# loads), "remove INSTANCE" (a buffer) or "patch FILE" (cones to copy in, as
+# written by scripts/eco_cones.py). Then, unless the repair is turned off,
+# whatever setup, hold, slew or capacitance misses on extracted wires is
+# repaired with margins of its own. With ECO_HOLD_PLACEMENT set, every cell
+# of the input database keeps its master and place, so that only new cells
+# are sized and legalized.
 set change_file [expr {[info exists ::env(ECO_CHANGES)] ? $::env(ECO_CHANGES) : ""}]
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
 set listed {}
@@ -94,11 +99,12 @@ if {[llength $listed] == 0 && !($repair && $misses)} {
   set report [open $reports/6_eco_changes.rpt w]
   puts $report "no change"
   close $report
-  file copy -force $results/6_route.odb $results/6_eco.odb
+  file copy -force $input $results/6_eco.odb
   exit 0
 }
 
 lassign [snapshot] cells_before nets_before
+set hold_placement [expr {[info exists ::env(ECO_HOLD_PLACEMENT)] && $::env(ECO_HOLD_PLACEMENT)}]
 remove_fillers
 global_route -start_incremental
 
@@ -117,18 +123,51 @@ foreach line $listed {
     remove {
       remove_buffers [lindex $words 1]
     }
+    patch {
+      source [file dirname [info script]]/eco_patch.tcl
+      apply_patch [lindex $words 1]
+    }
     default {
       error "ECO: cannot read the change '$line'"
     }
   }
 }
 
+set held {}
+if {$hold_placement} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend held $inst
+    }
+  }
+  set untouched {}
+  foreach inst $held {
+    if {![$inst isDoNotTouch]} {
+      lappend untouched $inst
+      $inst setDoNotTouch 1
+    }
+  }
+}
+if {[llength $listed] > 0} {
+  set misses [expr {[worst max] < $eco_setup_margin || [worst min] < $eco_hold_margin || [electrical_violations] > 0}]
+}
 if {$repair && $misses} {
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
 }
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+if {$hold_placement} {
+  foreach inst $untouched {
+    $inst setDoNotTouch 0
+  }
+}
 
 # Every net whose pins changed, or that touches a cell that moved or changed
 # size, loses its wires and is routed again.

@@ -24,6 +24,7 @@ HANDOFF_GDS ?= $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 READBACK_TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 READBACK_CONFIG ?= signoff/$(DESIGN_NAME).toml
 READBACK_RECORD ?= runs/signoff.csv
+READBACK_NAME ?= $(DESIGN_NAME)
 READBACK_VIEWS ?= ss tt ff
 READBACK_MODES ?= func shift
 
@@ -94,7 +95,7 @@ handoff-readback-steps: $(READBACK_DIR)/ports.rpt $(READBACK_REPORTS)
 
 handoff-readback: $(READBACK_VIEW_FILES)
 	@rm -f $(READBACK_DIR)/summary.txt; status=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff-readback-steps || status=1; \
-	  $(PYTHON) scripts/handoff_summary.py --reports $(READBACK_DIR) --record $(READBACK_RECORD) \
+	  $(PYTHON) scripts/handoff_summary.py --reports $(READBACK_DIR) --record $(READBACK_RECORD) --name $(READBACK_NAME) \
 	    --steps ports lef gds $(addprefix liberty_,$(READBACK_VIEWS)) $(addprefix timing_,$(READBACK_MODES)) \
 	    --views $(READBACK_VIEW_FILES) --output $(READBACK_DIR)/summary.txt || status=1; \
 	  cat $(READBACK_DIR)/summary.txt; exit $$status

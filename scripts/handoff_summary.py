@@ -42,11 +42,12 @@ def body(lines, prefix):
     return [line[len(prefix):].strip() for line in lines if line.startswith(prefix)]
 
 
-def recorded(path):
+def recorded(path, name):
     figures = {}
     if os.path.exists(path):
         for row in csv.DictReader(open(path)):
-            figures[row["figure"]] = float(row["value"])
+            if row["name"] == name:
+                figures[row["figure"]] = float(row["value"])
     return figures
 
 
@@ -54,6 +55,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, help="folder of the read-back reports and logs")
     parser.add_argument("--record", required=True, help="figures of the last recorded sign-off run")
+    parser.add_argument("--name", required=True, help="configuration whose figures are compared")
     parser.add_argument("--steps", nargs="+", required=True)
     parser.add_argument("--views", nargs="+", required=True)
     parser.add_argument("--output", required=True)
@@ -131,7 +133,7 @@ def main():
         out.append("  %-6s %-5s %+11.1f %+11.1f  %s" % (mode, scene, setup, hold, status))
     out.append("")
 
-    figures = recorded(args.record)
+    figures = recorded(args.record, args.name)
     passed_slack = {(mode, scene): value for (mode, scene, status), value in slack.items() if status == "passed"}
     setup = passed_slack.get(("func", "slow"), (None, None))[0]
     holds = [hold for (mode, scene), (_, hold) in passed_slack.items() if scene == "fast"]
