@@ -1,0 +1,88 @@
+# REGISTER-BY-REGISTER EQUIVALENCE
+# make check-equivalence proves a final netlist against the RTL that a design file lists, one register pair at a
+# time and without hints, so it holds for a netlist whose cones come from more than one synthesis. The reference is
+# the word-level design as read by a fresh run of the release synthesis script. Only exit 0 of the checker with every
+# point compared passes. The checker refuses paths through a link, so it runs in the resolved folder.
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+EQUIV_CHECK_TOP := siamang_rbf
+EQUIV_CHECK_NETLIST ?= build/pnr/final.v
+EQUIV_CHECK_DESIGN ?= design.json
+EQUIV_CHECK_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(EQUIV_CHECK_DESIGN) 2>/dev/null)
+EQUIV_CHECK_SDC ?= constraints/func.sdc
+EQUIV_CHECK_DIR ?= build/equivalence/base
+EQUIV_CHECK_REFERENCE ?= $(EQUIV_CHECK_DIR)/reference
+EQUIV_CHECK_WALL_S ?= 1800
+EQUIV_CHECK_THREADS ?= 4
+EQUIV_CHECK_LIBS = $(SYNTH_LIBS)
+EQUIV_CHECK_SCRIPT := tools/equivalence.py
+EQUIV_CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+equivalence_comma := ,
+
+.PHONY: check-equivalence check-equivalence-handshake check-equivalence-cases
+
+# REFERENCE
+# The reference holds the flip-flops of its own synthesis run, and bits that synthesis removed are wires or
+# constants there on trust. Only bits that nothing reads may be removed, so any other class fails the step.
+$(EQUIV_CHECK_REFERENCE)/words.v: $(EQUIV_CHECK_DESIGN) $(EQUIV_CHECK_RTL) $(EQUIV_CHECK_SDC) tools/synth.tcl \
+    tools/equivalence_reference.tcl
+	@test -n "$(EQUIV_CHECK_RTL)" || { echo "Equivalence: FAIL, no RTL files in $(EQUIV_CHECK_DESIGN)"; exit 1; }
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(GATESYN) tools/equivalence_reference.tcl $(@D) $(@D)/syn $(EQUIV_CHECK_SDC) $(EQUIV_CHECK_RTL) \
+	    > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; rm -f $@; exit 1; }
+	@awk -F'\t' '!/^#/ && $$2 != "kept" && $$2 != "plain" { print; bad++ } END { exit bad > 0 }' $(@D)/removed.txt \
+	    || { echo "Equivalence: FAIL, synthesis removed register bits that logic reads"; rm -f $@; exit 1; }
+	@test -s $@ || { echo "Equivalence: FAIL, no word-level reference in $(@D)"; exit 1; }
+
+# PROOF
+# Both sides lose scan_out and scan_en is held at 0, so the proof covers the functional mode. The candidate's
+# lockup latches become buffers, since they have no partner among the registers of the RTL.
+check-equivalence: $(EQUIV_CHECK_REFERENCE)/words.v $(EQUIV_CHECK_NETLIST)
+	@rm -rf $(addprefix $(EQUIV_CHECK_DIR)/,in job.yaml report.json eqcheck.log run.log status)
+	@mkdir -p $(EQUIV_CHECK_DIR)/in
+	@python3 $(EQUIV_CHECK_SCRIPT) reference --top $(EQUIV_CHECK_TOP) $< $(EQUIV_CHECK_DIR)/in/words.v \
+	    || { echo "Equivalence: FAIL, reference not prepared"; exit 1; }
+	@python3 $(EQUIV_CHECK_SCRIPT) candidate --top $(EQUIV_CHECK_TOP) $(EQUIV_CHECK_NETLIST) \
+	    $(EQUIV_CHECK_DIR)/in/net.v || { echo "Equivalence: FAIL, candidate not prepared"; exit 1; }
+	@{ echo "input_paths: ['in/words.v', 'in/net.v']"; \
+	  echo "verilog_design1_top: '$(EQUIV_CHECK_TOP)'"; \
+	  echo "verilog_design2_top: '$(EQUIV_CHECK_TOP)'"; \
+	  echo "liberty_files: [$(subst $() ,$(equivalence_comma) ,$(foreach lib,$(EQUIV_CHECK_LIBS),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: words"; \
+	  echo "clock: ['clk', 'apb_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(EQUIV_CHECK_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_CHECK_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > $(EQUIV_CHECK_DIR)/job.yaml
+	@status=0; ( cd "$$(realpath $(EQUIV_CHECK_DIR))" && \
+	    timeout $$(( $(EQUIV_CHECK_WALL_S) + 300 )) $(EQCHECK) --config job.yaml > run.log 2>&1 ) || status=$$?; \
+	  python3 $(EQUIV_CHECK_SCRIPT) verdict $(EQUIV_CHECK_DIR) $$status \
+	    --label "$(EQUIV_CHECK_NETLIST) against $(EQUIV_CHECK_DESIGN)"
+
+# RELEASE 1.1
+check-equivalence-handshake:
+	@$(EQUIV_CHECK_MAKE) check-equivalence EQUIV_CHECK_NETLIST=build/pnr_handshake/final.v \
+	    EQUIV_CHECK_DESIGN=build/handshake/src/design.json EQUIV_CHECK_DIR=build/equivalence/handshake
+
+# BAD INPUT
+# The first AND2 of the release netlist becomes an OR2. The proof must end with exit 1 and points that differ, so a
+# crash, a refused job or a run out of time does not count as the expected failure.
+EQUIV_CASE_DIR := build/equivalence/cases
+EQUIV_CASE_BASE := build/pnr/final.v
+
+check-equivalence-cases: $(EQUIV_CASE_BASE) $(EQUIV_CHECK_REFERENCE)/words.v
+	@mkdir -p $(EQUIV_CASE_DIR)
+	@sed '0,/^ *AND2x2_ASAP7_75t_R /s/AND2x2_ASAP7_75t_R/OR2x2_ASAP7_75t_R/' $< > $(EQUIV_CASE_DIR)/and_as_or.v
+	@test "$$(diff $< $(EQUIV_CASE_DIR)/and_as_or.v | grep -c '^>')" = 1 \
+	    || { echo "Equivalence case and_as_or: FAIL, the gate was not changed"; exit 1; }
+	@if $(EQUIV_CHECK_MAKE) check-equivalence EQUIV_CHECK_NETLIST=$(EQUIV_CASE_DIR)/and_as_or.v \
+	    EQUIV_CHECK_DIR=$(EQUIV_CASE_DIR)/and_as_or EQUIV_CHECK_REFERENCE=$(EQUIV_CHECK_REFERENCE) \
+	    EQUIV_CHECK_DESIGN=$(EQUIV_CHECK_DESIGN); then \
+	  echo "Equivalence case and_as_or: FAIL, an AND2 swapped for an OR2 passed"; exit 1; fi
+	@python3 $(EQUIV_CHECK_SCRIPT) expect-difference $(EQUIV_CASE_DIR)/and_as_or --label and_as_or
