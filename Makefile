@@ -6,7 +6,7 @@ SHIFT_SDC_FILE ?= constraints/shift.sdc
 PNR_DIR ?= build/pnr
 REPORTS_DIR = $(PNR_DIR)/reports
 PYTHON ?= python3
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 7
 
 -include tools/synthesis.mk
 include tools/layout.mk
@@ -218,16 +218,23 @@ HS_OWN_CHECKS = check-fanout check-vt check-balance check-clock check-latency ch
 HS_READBACK_VARS = HANDOFF_DIR=$(HS_HANDOFF_DIR) READBACK_DIR=build/handoff_readback_handshake \
   READBACK_CONFIG=$(HS_CONFIG) READBACK_NAME=$(DESIGN_NAME)_handshake
 
+# The two sign-off runs go side by side, each on SIGNOFF_CORES cores, and
+# print their lines once both have ended.
 signoff: synth finish handoff handshake
 	@mkdir -p build/signoff && rm -f $(FAILED_LIST) && touch $(FAILED_LIST)
-	signoff run -j $(SIGNOFF_CORES) signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) \
-	  || echo "signoff run signoff/$(DESIGN_NAME).toml" >> $(FAILED_LIST)
-	signoff run -j $(SIGNOFF_CORES) $(HS_CONFIG) --out $(HS_SIGNOFF_OUT) || echo "signoff run $(HS_CONFIG)" >> $(FAILED_LIST)
+	@signoff run -j $(SIGNOFF_CORES) signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) > build/signoff/base.log 2>&1 & \
+	  base=$$!; \
+	  signoff run -j $(SIGNOFF_CORES) $(HS_CONFIG) --out $(HS_SIGNOFF_OUT) > build/signoff/handshake.log 2>&1 & \
+	  handshake=$$!; \
+	  wait $$base || echo "signoff run signoff/$(DESIGN_NAME).toml" >> $(FAILED_LIST); \
+	  wait $$handshake || echo "signoff run $(HS_CONFIG)" >> $(FAILED_LIST); \
+	  cat build/signoff/base.log build/signoff/handshake.log
 	@for check in $(OWN_CHECKS) handoff-readback handoff-readback-cases check-equivalence check-equivalence-cases; do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
 	@for check in $(HS_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $(HS_CHECK_VARS) $$check || echo "$$check (handshake)" >> $(FAILED_LIST); done
 	@for check in check-four-state-handshake check-four-state-handshake-cases handshake-frozen-check \
+	    handshake-frozen-check-cases \
 	    check-equivalence-handshake; do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
 	@$(MAKE) --no-print-directory $(HS_READBACK_VARS) handoff-readback || echo "handoff-readback (handshake)" >> $(FAILED_LIST)
@@ -261,7 +268,7 @@ check-flow: $(PNR_DIR)/4_place.odb
 CI_CORES ?= 8
 
 .PHONY: ci ci-bench ci-handshake-bench ci-early check-flow
-ci: ci-bench ci-handshake-bench ci-flow check-flow check-cases
+ci: ci-bench ci-handshake-bench ci-flow check-flow check-cases handshake-frozen-check-cases
 	$(MAKE) equiv NETLIST=$(PNR_DIR)/4_place.v
 	$(MAKE) ci-early
 

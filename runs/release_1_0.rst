@@ -13,6 +13,11 @@ full sign-off (8 cores), the own checks, the hand-off read-back and every
 check's bad inputs, and exited 0 after 2,828 s. The layout came out the same
 as the one of ``closure_signoff``: the final DEF has the same sha256, and the
 recorded figures matched ``runs/signoff.csv`` (the ``record`` check passed).
+That sha256 is
+``b9e6a481c01307a4a9fb8b54b28a666e3f3f4f539b046dcfd440229bc637c61c``. A
+rebuild at b2469f9, after the scan procedures moved into ``flow/scan.tcl``,
+gave the same DEF, and every later rebuild of release 1.0 must keep it
+(``runs/release_1_1.rst`` checks it again from a clean checkout).
 
 .. code-block:: text
 

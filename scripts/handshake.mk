@@ -75,3 +75,9 @@ handshake-handoff: handshake-finish
 .PHONY: handshake-frozen-check
 handshake-frozen-check: $(HS_PNR)/6_eco.odb
 	$(PYTHON) scripts/handshake_frozen.py $(HS_PNR)/reports/6_eco_changes.rpt signoff/$(DESIGN_NAME)_handshake.toml --check
+
+# A change report that removed a cell the configuration does not list.
+.PHONY: handshake-frozen-check-cases
+handshake-frozen-check-cases:
+	$(call expect_failure,$(PYTHON) scripts/handshake_frozen.py tests/cases/handshake_changes.rpt \
+	  signoff/$(DESIGN_NAME)_handshake.toml --check,handshake_frozen,differs)
