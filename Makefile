@@ -265,18 +265,25 @@ check-flow: $(PNR_DIR)/4_place.odb
 	done
 
 # CONTINUOUS INTEGRATION
-CI_CORES ?= 8
+CI_CORES ?= 7
 
-.PHONY: ci ci-bench ci-handshake-bench ci-early check-flow
-ci: ci-bench ci-handshake-bench ci-flow check-flow check-cases handshake-frozen-check-cases
+# The function checks of the two configurations run side by side.
+CI_CHECKS := lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-bench ci-early check-flow
+ci: ci-bench ci-flow check-flow check-cases handshake-frozen-check-cases
 	$(MAKE) equiv NETLIST=$(PNR_DIR)/4_place.v
 	$(MAKE) ci-early
 
-ci-bench:
-	signoff run -j $(CI_CORES) signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_bench
-
-ci-handshake-bench: handshake-source
-	signoff run -j $(CI_CORES) $(HS_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci_handshake_bench
+ci-bench: handshake-source
+	@mkdir -p build
+	@status=0; \
+	  signoff run -j $(CI_CORES) signoff/$(DESIGN_NAME).toml --only $(CI_CHECKS) --out build/signoff_ci_bench \
+	    > build/signoff_ci_bench.log 2>&1 & base=$$!; \
+	  signoff run -j $(CI_CORES) $(HS_CONFIG) --only $(CI_CHECKS) --out build/signoff_ci_handshake_bench \
+	    > build/signoff_ci_handshake_bench.log 2>&1 & handshake=$$!; \
+	  wait $$base || status=1; wait $$handshake || status=1; \
+	  cat build/signoff_ci_bench.log build/signoff_ci_handshake_bench.log; exit $$status
 
 ci-early: $(PNR_DIR)/4_place.def
 	signoff run -j $(CI_CORES) signoff/$(DESIGN_NAME).toml --early $< --out build/signoff_ci_early

@@ -166,8 +166,10 @@ proc apply_patch {file} {
   }
 
   # START PLACES
-  # Each new cell moves to the mean of the pins that it connects to, kept
-  # cells fixed, a few rounds over the new cells.
+  # Each new cell moves to the weighted mean of the nets it connects to, each
+  # net at the centre of its other pins, a few rounds over the new cells. A
+  # net of many pins, such as the start of an access, says little about where
+  # one of its cells belongs, so its weight falls with its size.
   set new_names {}
   foreach inst $created {
     dict set new_names [$inst getName] 1
@@ -179,14 +181,17 @@ proc apply_patch {file} {
   }
   for {set round 0} {$round < 12} {incr round} {
     foreach inst $created {
-      set sum_x 0
-      set sum_y 0
-      set count 0
+      set sum_x 0.0
+      set sum_y 0.0
+      set weights 0.0
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
           continue
         }
+        set net_x 0.0
+        set net_y 0.0
+        set pins 0
         foreach other [$net getITerms] {
           set other_inst [$other getInst]
           if {$other_inst eq $inst} {
@@ -197,19 +202,26 @@ proc apply_patch {file} {
           } else {
             lassign [$other_inst getLocation] x y
           }
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-          incr count
+          set net_x [expr {$net_x + $x}]
+          set net_y [expr {$net_y + $y}]
+          incr pins
         }
         foreach bterm [$net getBTerms] {
           set box [$bterm getBBox]
-          set sum_x [expr {$sum_x + [$box xMin]}]
-          set sum_y [expr {$sum_y + [$box yMin]}]
-          incr count
+          set net_x [expr {$net_x + [$box xMin]}]
+          set net_y [expr {$net_y + [$box yMin]}]
+          incr pins
         }
+        if {$pins == 0} {
+          continue
+        }
+        set weight [expr {$pins <= 4 ? 1.0 : 4.0 / $pins}]
+        set sum_x [expr {$sum_x + $weight * $net_x / $pins}]
+        set sum_y [expr {$sum_y + $weight * $net_y / $pins}]
+        set weights [expr {$weights + $weight}]
       }
-      if {$count > 0} {
-        set place($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      if {$weights > 0} {
+        set place($inst) [list [expr {int($sum_x / $weights)}] [expr {int($sum_y / $weights)}]]
       }
     }
   }
