@@ -175,13 +175,13 @@ except = [
 reason = "cells of the old fan-in cones of the changed registers, which drive nothing once the new cones are in and are removed"
 
 # ECO BOUNDS
-# The 701 cone cells, as many hold buffers as the old cones held (97), and
+# The 696 cone cells, as many hold buffers as the old cones held (97), and
 # 10% of the cone cells for other repairs; at most the 690 cells of the old
 # cones; the new cells' nets and the neighbours that the router moves,
 # about three times as many.
 [[goal]]
 figure = "cells_added"
-max = 868
+max = 863
 
 [[goal]]
 figure = "cells_removed"

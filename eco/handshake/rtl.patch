@@ -140,7 +140,7 @@ state after reset. Every register keeps its release 1.0 name. Apply with patch -
    logic request_sync;
  
    rbf_sync #(
-@@ -77,33 +77,55 @@
+@@ -77,33 +77,56 @@
    logic execute_step;
    logic collect_step;
    logic window_wait;
@@ -192,9 +192,10 @@ state after reset. Every register keeps its release 1.0 name. Apply with patch -
 +    collect_step <= execute_step && !window_access;
 +  end
 +
-+  // In a core reset an access stays wanted only while an answer can still
-+  // come: from an execute step (its collect step) or from a window access
-+  // (a memory write in the reset's first cycle gives window_done).
++  // A core reset can empty the steps under a wanted access. The access then
++  // stays wanted only while an answer can still come (a collect step, or
++  // window_done after a memory write in the reset's first cycle), so a reset
++  // of any length leaves no access waiting for an answer that never comes.
 +  always_ff @(posedge clk) begin
 +    if (!request_sync) begin
 +      busy <= 1'b0;
@@ -202,12 +203,12 @@ state after reset. Every register keeps its release 1.0 name. Apply with patch -
 +      busy <= 1'b1;
 +    end else if (answer) begin
 +      busy <= 1'b0;
-+    end else if (rst && !execute_step && !window_wait) begin
++    end else if (steps_idle) begin
 +      busy <= 1'b0;
      end
    end
  
-@@ -394,28 +416,55 @@
+@@ -394,28 +417,55 @@
      end
    end
  
