@@ -69,8 +69,10 @@ Bench runs are named after their ``+test=`` plusarg.
      - A reset of one domain toggled the APB handshake and replayed or
        invented an access.
      - high
-     - No reset changes a toggle; the core acknowledges with an error during
-       its reset; the slave starts only when acknowledge equals request.
+     - No reset raises a request, the core acknowledges only a high
+       request, with an error during its reset, and the slave starts only
+       from the idle phase. Release 1.1 made the handshake four-phase (H1 to
+       H5).
      - ``core_reset``, ``apb_reset``
    * - R8
      - ``s_axis_tready`` was high in the first cycle of a core reset and
@@ -126,3 +128,84 @@ Bench runs are named after their ``+test=`` plusarg.
      - Three flops: a two-stage synchronizer whose second stage loads the
        port registers and a third register that resets the logic.
      - reset crossing check (two stages) in sign-off, netlist structure
+
+Register handshake of release 1.1
+---------------------------------
+
+The change of release 1.1 was reviewed in the same way, by a reviewer who
+had the requirements and the plan of the change, and gave H1 to H5. Where
+the RTL differs from the plan, the fix column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - In a four-state netlist simulation with every flop unknown, a core
+       reset that ended before the APB reset had cleared the request left
+       request and acknowledge unknown with ``busy`` low. The core executed
+       an unknown access, loaded unknown data into the configuration
+       registers, and the first read returned an unknown ``apb_pready``.
+     - high
+     - At power-up ``rst_n`` rises no earlier than 6 ``apb_clk`` cycles
+       after ``apb_rst_n`` fell, with both clocks running, and the release
+       order is free after that. The acknowledge falls whenever the
+       request is low, in reset or not.
+     - four-state test on the patched RTL and on the ECO netlist with each
+       release order (``make check-four-state-handshake``)
+   * - H2
+     - A one-cycle APB reset cleared the request while the acknowledge of
+       access A was in the first synchronizer stage. The slave started
+       window read B in the next cycle, took A's acknowledge as B's answer
+       and returned A's read data.
+     - high
+     - Every APB reset holds ``apb_rst_n`` low for at least 5 ``apb_clk``
+       cycles, so a stale acknowledge passes through during the reset.
+       The core also clears ``busy`` when the request falls, so A runs to
+       its end without an answer, and it starts B only once A's steps are
+       done.
+     - ``apb_reset`` (a minimum-length APB reset in each phase of an
+       access, then a window read that must get its own answer) and the
+       testbench's assertion of the minimum length on its own resets
+   * - H3
+     - Every access that met a core reset completed with ``apb_pslverr``.
+       For a write already acknowledged without error the error bit would
+       change just as the APB side sampled it, so ``apb_pslverr`` could go
+       metastable or miss the reset.
+     - high
+     - The outcome is set in the cycle in which the acknowledge rises, and
+       the read data and error bit change only in that cycle. The plan gave
+       every access acknowledged in the reset ``apb_pslverr`` and no
+       effect. In the RTL an access that has reached its execute step
+       (register access), its read merge or its memory write (window
+       access) by the reset's first cycle has made its effect and completes
+       with its own answer, and only earlier phases get ``apb_pslverr``.
+     - ``core_reset`` (a core reset in each phase of an access) and the
+       assertion in ``rbf_regs`` ("response changed while the acknowledge
+       did not rise")
+   * - H4
+     - The layout change finds the cones to replace by register name, so
+       renamed handshake registers would look like flops added and removed,
+       which the kept clock tree and scan chains forbid.
+     - low
+     - Every register keeps its release 1.0 name, with a comment where the
+       meaning changed (``request_toggle``, ``acknowledge_toggle``,
+       ``busy``). No flop is added or removed, and
+       ``window_done`` only loses its reset.
+     - the ``[frozen]`` check of the change's sign-off configuration (clock
+       tree, placement) and the equivalence checks
+   * - H5
+     - The plan counted a full extra round trip for the return phase, which
+       overstated the access time.
+     - low
+     - The return phase overlaps the ``apb_pready`` cycle and the next
+       setup phase, so a back-to-back register access takes 6 ``apb_clk``
+       cycles against 5 from idle. Window accesses take 5 to 7 cycles from
+       idle and 6 to 8 back-to-back.
+     - ``registers`` (back-to-back register and window accesses), which
+       prints the access times as figures

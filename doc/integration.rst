@@ -125,18 +125,20 @@ and one more flop into its own domain, and the logic resets synchronously.
 At power-up:
 
 1. Start ``clk`` and ``apb_clk`` while ``rst_n`` and ``apb_rst_n`` are low.
-2. Hold ``rst_n`` low for at least four ``clk`` cycles and ``apb_rst_n`` low
-   for at least four ``apb_clk`` cycles. The order in which they rise is
-   free.
+2. Release ``apb_rst_n`` no sooner than the minimum length of an APB reset,
+   and ``rst_n`` no sooner than the power-up rule allows. The specification
+   (Resets) gives both in ``apb_clk`` cycles. The order in which the two
+   rise after that is free.
 3. Write ``CONTROL``, ``ELEMENT_BASE``, the shadow set and the window, then
    ``COMMIT``, and only then give the first ``line_start``.
 
-The APB handshake toggles have no reset. During a core reset the core copies
-the synchronized request toggle into its acknowledge toggle, so the two agree
-after four ``clk`` cycles. A shorter core reset at power-up can leave them
-unequal, and the core would then take the power-up contents of the request
-registers as an access. After power-up the parameter sets and the window are
-undefined until written and committed.
+The power-up rule keeps the core in reset until the request of the register
+handshake, cleared by the APB reset, has reached it, so every handshake flop
+is known when the first access starts, in silicon and in a four-state
+simulation of the chip. The minimum length holds for every APB reset, not
+only the one at power-up. A reset controller that can give ``apb_rst_n`` a
+shorter pulse, for example from a glitch, must stretch it. After power-up
+the parameter sets and the window are undefined until written and committed.
 
 A core reset alone (``rst_n`` low):
 
@@ -145,7 +147,11 @@ A core reset alone (``rst_n`` low):
 - It keeps the shadow and active parameter sets and the window.
 - It holds ``s_axis_tready`` and ``psum_out_valid`` low and ignores
   ``psum_in`` from the cycle in which the reset reaches the logic.
-- It answers every APB access with ``apb_pslverr`` and no other effect.
+- It answers an APB access that reaches the core during the reset with
+  ``apb_pslverr`` and no other effect. An access that the reset meets in
+  flight completes with its own answer if it had already made its effect,
+  and with ``apb_pslverr`` and no effect otherwise (interface notes, Resets
+  during an access).
 
 After it the slice drops each channel's beats until that channel's marked
 beat and sends nothing until the next ``line_start``. Until then the slices
@@ -155,10 +161,10 @@ software writes ``CONTROL`` and ``ELEMENT_BASE`` again, which must happen
 before the next line start.
 
 An APB reset alone (``apb_rst_n`` low) holds ``apb_pready`` low and resets
-the slave. The data path keeps running, and an access already in the core
-completes there. After the reset the slave starts a new access only when the
-synchronized acknowledge equals its request, so no access is lost or made up.
-An access that was in progress on the bus must be started again.
+the slave. The data path keeps running. An access in flight is not answered,
+and whether it took effect is free, so software must start it again after
+the reset. The next access, even one that starts in the first ``apb_clk``
+cycle after the reset, gets its own answer.
 
 Clocks and timing
 -----------------
@@ -459,6 +465,29 @@ every gated register unclocked. With the enables held at the flops, the gates
 pass the clock as under any enable, and ``scan_en`` reaches their test
 enables as a tester input with the 4000 ps budget. The sign-off times shift
 mode from ``constraints/shift.sdc``, which holds the port.
+
+Release 1.1
+-----------
+
+Release 1.1 is a layout change (ECO) on the routed database of release 1.0.
+The ports, the pins and their order, the outline, the abstract and the power
+grid are those of release 1.0, and so are the clock trees and the scan
+chains. For the chip it changes:
+
+- Register access, which is now a four-phase handshake (specification,
+  Register access). A back-to-back access takes one ``apb_clk`` cycle more
+  than an access from idle, and a window access waits for free cycles of
+  the weight engine. The interface notes give the access times (Access
+  time).
+- Reset sequencing, which now follows the power-up rule and the minimum APB
+  reset of `Power-up and resets`_.
+- The outcome of a reset of one domain during an access (interface notes,
+  Resets during an access).
+
+The hand-off views of release 1.1 are written from the ECO database
+(``make handshake`` writes them into ``build/handoff_handshake``) and read
+back in the same way as those of release 1.0. `Figures of the present
+layout`_ gives the read-back of the release 1.0 views.
 
 Estimates and what was not checked
 ----------------------------------

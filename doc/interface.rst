@@ -25,7 +25,8 @@ Ports
    * - ``rst_n``
      - in
      - 1
-     - core reset, active low, asynchronous at the pin
+     - core reset, active low, asynchronous at the pin, released as the
+       specification's power-up rule allows
    * - ``apb_clk``
      - in
      - 1
@@ -33,7 +34,8 @@ Ports
    * - ``apb_rst_n``
      - in
      - 1
-     - register reset, active low, asynchronous at the pin
+     - register reset, active low, asynchronous at the pin, held low for
+       at least the specification's minimum APB reset
    * - ``s_axis_tvalid``
      - in
      - 1
@@ -182,9 +184,10 @@ Registers
 
 Registers are 32 bits wide at word addresses. An access to an address that
 is not listed, or with ``apb_paddr[1:0]`` not zero, completes with
-``apb_pslverr`` and reads 0. Bits not listed read 0 and ignore writes. Every
-access while the core is in reset completes with ``apb_pslverr``, reads 0 and
-changes nothing.
+``apb_pslverr`` and reads 0. Bits not listed read 0 and ignore writes. An
+access that reaches the core while it is in reset completes with
+``apb_pslverr``, reads 0 and changes nothing. A reset that meets an access
+in flight is covered in `Resets during an access`_.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +270,59 @@ changes nothing.
 these registers and the active set are undefined until written and
 committed.
 
+Access time
+~~~~~~~~~~~
+
+We count the access time in ``apb_clk`` cycles from the setup phase to the
+cycle in which ``apb_pready`` is high, both included. An access is
+back-to-back when its setup phase follows the ``apb_pready`` cycle of the
+access before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - From idle
+     - Back-to-back
+   * - register read or write
+     - 5
+     - 6
+   * - window read or write
+     - 5 to 7
+     - 6 to 8
+
+The request rises at the end of the setup phase. It crosses into the core in
+2 or 3 ``clk`` cycles, and the core acknowledges a register access 4 cycles
+after it starts, so the acknowledge rises within 7 ns, in the second cycle of
+the access. The synchronizer takes it at the end of the second and third
+cycles, the slave sees it in the fourth, and ``apb_pready`` is high in the
+fifth. A back-to-back access takes one cycle more, because the slave starts
+it only once the acknowledge of the access before has fallen and its low has
+crossed.
+
+The core acknowledges a window read 7 ``clk`` cycles after it starts it and
+a write 8, plus the cycles in which the access waits for the weight engine.
+The engine reads the window memory in slots 3 to 18 of every frame of a line
+from frame 1 on, one cycle for each pair of the refreshed bank that lies
+inside the aperture, and leaves the 9 cycles from slot 19 to slot 2 of the
+next frame free. A window access therefore waits at most 16 cycles in all,
+even a write, whose read and write each need a free cycle. Its acknowledge
+rises 8 to 26 ns after the request for a read and 9 to 27 ns after it for a
+write, and the synchronizer takes it at the second, third or fourth
+``apb_clk`` edge, which gives the range in the table. Between lines the
+engine does not read, and a window access takes 5 or 6 cycles from idle,
+depending on the phase of the two clocks. The testbench's ``registers`` run
+measured window accesses of 5 to 8 cycles, from idle and back-to-back
+together, and register accesses of 5 from idle and 6 back-to-back.
+
+A window write reaches the memory before the core acknowledges it. The
+engine reads the points of bank ``g`` at its refresh in every frame ``n``
+with ``n mod 8 = g``, and the new weights apply to the bank reads of the next
+frame. A write during a line therefore reaches each pair at its next
+refresh, and every pair of the running line weights with the new point at
+most 9 frames (225 ``clk`` cycles) after the write completes. A point written
+between lines is used by each bank from its first refresh of the next line.
+
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -278,9 +334,9 @@ Requests that meet
    * - bank read and bank write
      - never in one cycle: reads use slots 0 to 15, writes slots 16 to 24
    * - weight engine and APB on the window memory
-     - never in one cycle: APB uses the slots the engine leaves free; a
-       write during a line reaches each pair at its next refresh, and which
-       pairs of the current line see it is free
+     - never in one cycle: APB uses the slots the engine leaves free;
+       which pairs of the current line see a write is free, and
+       `Access time`_ gives the time until every pair sees it
    * - APB write to the shadow set and the copy at ``line_start``
      - the copy takes the shadow set as it stands in cycle ``R(0, 0) - 5``;
        a write that completes on the APB side before ``line_start`` is
@@ -297,10 +353,89 @@ Requests that meet
        bank for frame ``n``; one accepted after ``R(n, 0)`` is not; in
        between it is free
    * - APB access during a core reset
-     - completes with ``apb_pslverr``, no effect
+     - an access whose request reaches the core during the reset completes
+       with ``apb_pslverr``, reads 0 and has no effect
    * - APB access during an APB reset
-     - ``apb_pready`` stays low; the access must be started again
+     - the slave starts no access and ``apb_pready`` stays low, so the
+       access must be started again after the reset
    * - core reset during an APB access
-     - the access completes; if the core reset comes before the core has
-       answered, it completes with ``apb_pslverr`` and whether its write
-       took effect is free (a window read-modify-write may be lost)
+     - the access completes, with its own answer or with ``apb_pslverr``
+       and no effect, as the phase met by the reset's first cycle gives
+       (table below)
+   * - APB reset during an APB access
+     - the access is not answered, and it is dropped or executes in full
+       (table below); the next access gets its own answer
+
+Resets during an access
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset decides the outcome of an access by the phase that its first
+``clk`` cycle meets, and an APB reset by the phase in which the cleared
+request reaches the core. The core reset column holds for a reset with
+``rst_n`` low for at least 5 ``clk`` cycles, which keeps the logic in reset
+for 3 cycles or more. A shorter one can restart an access that it meets
+before its execute step or in its window wait. That access then runs again
+from its start and completes with its own answer, with its effect made
+once. The core's steps are those of the specification
+(Register access). Own answer means the read data and error bit of the
+access itself, with its effect made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase of the access
+     - Core reset
+     - APB reset
+   * - setup phase, no request yet
+     - starts as usual, or completes with ``apb_pslverr`` and no effect when
+       its request reaches the core during the reset
+     - not started, and ``apb_pready`` stays low
+   * - request high, not started by the core
+     - ``apb_pslverr``, no effect
+     - dropped or executed in full, which is free, and not answered
+   * - decode step
+     - ``apb_pslverr``, no effect
+     - executed in full, not answered
+   * - execute step of a register access
+     - own answer (the reset then clears ``CONTROL``, ``STATUS``,
+       ``COMMIT`` and ``ELEMENT_BASE`` as usual)
+     - executed in full, not answered
+   * - collect step
+     - own answer
+     - executed in full, not answered
+   * - window access in its execute step, its wait for a free cycle or its
+       memory read
+     - ``apb_pslverr``, no effect
+     - executed in full, not answered
+   * - window read in its merge step or the cycle after
+     - own answer
+     - executed in full, not answered
+   * - window write in its merge step or waiting to write
+     - ``apb_pslverr``, no effect
+     - executed in full, not answered
+   * - window write in its memory write or the cycle after
+     - own answer
+     - executed in full, not answered
+   * - acknowledged, answer not yet at the slave
+     - own answer
+     - not answered, effect made
+   * - ``apb_pready`` cycle and return phase
+     - complete
+     - complete
+
+Either reset reaches the logic through its synchronizer, so accesses near
+the reset can fall on either side:
+
+- The core reset takes hold at the third ``clk`` edge after ``rst_n`` falls,
+  or at the fourth with a metastable first stage. A register access whose
+  setup phase ended at least one ``apb_clk`` cycle before ``rst_n`` fell is
+  then past its execute step and gets its own answer. A window access needs
+  3 cycles for the same, its wait for the engine included. An access whose
+  setup phase begins after ``rst_n`` fell and ends at least one cycle before
+  ``rst_n`` rises gets ``apb_pslverr``. An access in between can get either,
+  and ``apb_pslverr`` means that it had no effect.
+- The APB reset takes hold at the third ``apb_clk`` edge after ``apb_rst_n``
+  falls, or at the fourth. An access whose ``apb_pready`` came before that
+  edge is complete. One whose setup phase ended at that edge or earlier has
+  raised its request and is dropped or executed in full, without an answer.
+  A later one is not started until the reset ends.

@@ -372,11 +372,68 @@ lines, because which refreshes see a change during a line is free.
 Register access
 ~~~~~~~~~~~~~~~
 
-``apb_clk`` clocks only the APB slave and its half of the handshake. An
-access is passed to the ``clk`` domain by a request toggle, and answered by
-an acknowledge toggle, each through a two-flop synchronizer. The address,
-write data, read data and error bit are held steady while the toggles that
-qualify them are in flight. The registers live in the ``clk`` domain.
+``apb_clk`` clocks only the APB slave and its half of the handshake. The
+registers live in the ``clk`` domain, and every access is passed to them by a
+four-phase handshake on two levels, the request and the acknowledge. Each
+crosses through a two-flop synchronizer without reset. The access words
+(write bit, address and write data) are held while the request is high, and
+the read data and error bit while the acknowledge is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``apb_clk`` side
+     - ``clk`` side
+   * - idle
+     - request low, synchronized acknowledge low
+     - acknowledge low
+   * - request
+     - the setup phase of an access raises the request with the held words
+     -
+   * - execute
+     -
+     - the synchronized request is high and the acknowledge low, and the
+       access runs through its steps
+   * - answer
+     -
+     - the acknowledge rises with the read data and the error bit
+   * - finish
+     - the synchronized acknowledge is high, ``apb_pready`` is high for one
+       cycle with ``apb_prdata`` and ``apb_pslverr``, and the request falls
+     -
+   * - return
+     -
+     - the synchronized request is low, and the acknowledge falls
+   * - idle
+     - the next access starts once the synchronized acknowledge is low
+     -
+
+The slave starts an access in its setup phase (``apb_penable`` is not read),
+and only from the idle phase and outside its reset, so the held words never
+change under a high request. The acknowledge can be high only while the
+synchronized request is high, and it falls whenever the request is low, in
+reset or not.
+
+The core starts an access when the synchronized request is high, the
+acknowledge low, the core out of reset and every step of the access before
+done. A register access takes a decode step, an execute step that sends the
+write strobes, and a collect step that takes the read data, and the
+acknowledge rises after the collect step. A window access waits for the window
+memory in place of the collect step. It reads its word in a cycle that the
+weight engine leaves free, and in the next cycle, its merge step, selects the
+point that it reads or merges the point that it writes into the word. A write
+then writes the merged word in the next free cycle. The acknowledge rises two
+cycles after the merge step of a read or the memory write of a write. The
+interface notes count the access times.
+
+The core keeps a flag that the access in its steps is still wanted. The flag
+is set at the start and clears when the synchronized request falls, as it
+does after an APB reset. Such an access runs to its end without an answer,
+so its answer can never complete a later access. The read data and the
+error bit change only in the cycle in which the acknowledge rises, so the
+slave never samples them while they change. An assertion in ``rbf_regs``
+checks this.
 
 Resets
 ------
@@ -387,7 +444,62 @@ asynchronous reset. The core reset synchronizer has three stages, so the
 stage that clears ``s_axis_tready`` and ``psum_out_valid`` has passed through
 two flops even when the first one goes metastable. Those two port registers
 are cleared from the second stage, so they go low in the same cycle as the
-logic enters reset and rise no earlier than the logic leaves it.
+logic enters reset and rise no earlier than the logic leaves it. The APB
+reset passes a two-flop synchronizer and the register ``apb_rst`` in the same
+way.
+
+Power-up
+~~~~~~~~
+
+At power-up both resets are low together with both clocks running, and
+``rst_n`` must rise no earlier than 6 ``apb_clk`` cycles (60 ns) after
+``apb_rst_n`` fell. After that point the two resets may rise in either order.
+
+The handshake flops start unknown. The core must therefore stay in reset
+until the request, cleared by the APB reset, has crossed, or it would take
+an unknown request for an access and write unknown data into the registers.
+At the specified clocks the figure follows from three steps:
+
+- The APB reset takes hold at the third ``apb_clk`` edge after ``apb_rst_n``
+  falls, or at the fourth when the first synchronizer stage goes metastable,
+  and the request is cleared at the next edge, so at most 5 cycles (50 ns)
+  after the fall.
+- The core sees the low request after two ``clk`` edges, three with a
+  metastable first stage, and clears its flag and the acknowledge at the
+  next edge, at most 4 ns after the request falls.
+- The core leaves reset at the third ``clk`` edge after ``rst_n`` rises, so no
+  sooner than 2 ns after it.
+
+Counted from the fall of ``apb_rst_n``, the cleared request has reached the
+core by 54 ns, and with ``rst_n`` rising at 60 ns the core stays in reset
+until 62 ns at least. The margin covers the bound of 1000 ps on the paths
+between the clocks and from the reset pins.
+
+Length of an APB reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every APB reset, at power-up and later, must hold ``apb_rst_n`` low for at
+least 5 ``apb_clk`` cycles. A shorter reset can clear the request while the
+acknowledge of the dropped access is still in the slave's synchronizer, and
+that stale acknowledge would then complete the next access with the dropped
+one's answer.
+
+The register ``apb_rst`` must be high at three consecutive ``apb_clk`` edges
+r0, r1 and r2:
+
+- the request is cleared at r0;
+- the core lowers any acknowledge within 4 ns, less than one ``apb_clk``
+  cycle, so the acknowledge is low at r1;
+- the first synchronizer stage is low after r1 and the second after r2.
+
+The first access can then start at r3, and its start and its finish see only
+acknowledges sampled at r1 or later. A low pulse of 5 cycles at the pin is
+sampled low at 5 edges, of which the first and the last can be lost to
+metastability, which leaves the 3 that are needed. At power-up the same steps
+make the unknown acknowledge known at the slave before its first access.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
 
 A core reset alone (``rst_n`` low):
 
@@ -395,17 +507,31 @@ A core reset alone (``rst_n`` low):
   ``COMMIT`` and the registers ``CONTROL`` and ``ELEMENT_BASE``;
 - keeps the shadow and active parameter sets and the window memory;
 - holds ``s_axis_tready`` and ``psum_out_valid`` low and ignores ``psum_in``;
-- answers every APB access with ``apb_pslverr`` and no other effect;
-- leaves the handshake toggles as they are: during the reset the core copies
-  the synchronized request into its acknowledge.
+- answers an access that reaches the core during the reset with
+  ``apb_pslverr``, read data 0 and no other effect;
+- lets an access that its first cycle meets in the core's steps complete with
+  its own answer when the access has already made its effect, that is a
+  register access in its execute or collect step, a window read in its merge
+  step or the cycle after, and a window write in the cycle of its memory
+  write or the cycle after. Every other access that it meets completes with
+  ``apb_pslverr`` and no effect, and one already acknowledged keeps its
+  answer.
 
-After it the slice drops each channel's beats until its marked beat and sends
+The interface notes give the outcome for each phase of an access. After the
+reset the slice drops each channel's beats until its marked beat and sends
 nothing until the next ``line_start``.
 
-An APB reset alone (``apb_rst_n`` low) holds ``apb_pready`` low and resets
-the slave. The core keeps running, and an access in flight completes in the
-core. After the reset the slave starts a new access only when the
-synchronized acknowledge equals its request.
+APB reset alone
+~~~~~~~~~~~~~~~
+
+An APB reset alone (``apb_rst_n`` low) clears the request, ``apb_pready``,
+``apb_pslverr`` and the slave's wait for an answer. The held words keep their
+values, and the slave starts no access during the reset. The core keeps
+running. An access in flight is never answered: it is either dropped before
+the core executes it, or it executes in full and its answer is thrown away,
+and which of the two is free. The next access, even one that starts in the
+first ``apb_clk`` cycle after the reset, gets its own answer. The core starts
+it once the steps of the dropped access are done.
 
 Test
 ----
@@ -496,3 +622,29 @@ RTL freeze
 The RTL was frozen at commit 8ed5de8, after the first full pass through
 sign-off. Later RTL changes need a reason from a report, a review or a
 failing test.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes the register handshake and nothing else. It is made as a
+layout change (ECO) on the release 1.0 database. The RTL change is kept as
+patches in ``eco/handshake``, which the flow applies to a copy of the frozen
+sources, and the cones of the changed registers are placed into the routed
+release 1.0 layout. Every register keeps its release 1.0 name, because the
+layout change finds registers by name, so ``request_toggle`` and
+``acknowledge_toggle`` are now levels and ``busy`` is the flag of a wanted
+access. No flop was added or removed.
+
+Release 1.0 behaved differently in these points:
+
+- The handshake ran on toggles without reset, and the core reset copied the
+  synchronized request into the acknowledge. In a four-state simulation both
+  stayed unknown, and the first APB access returned an unknown
+  ``apb_pready``.
+- The two resets could rise in any order.
+- A back-to-back register access took 5 ``apb_clk`` cycles.
+- Every access that a core reset met before the core answered completed with
+  ``apb_pslverr``, and whether its write took effect was free.
+- After an APB reset the slave started an access once the synchronized
+  acknowledge equalled its request, so a reset of one cycle could let a
+  dropped access answer the next one.
