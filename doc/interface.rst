@@ -374,7 +374,8 @@ A core reset decides the outcome of an access by the phase that its first
 request reaches the core. The core reset column holds for a reset with
 ``rst_n`` low for at least 5 ``clk`` cycles, which keeps the logic in reset
 for 3 cycles or more. A shorter one can restart an access that it meets
-before its execute step or in its window wait. That access then runs again
+before its execute step, or a window access in its execute step or its wait
+for the memory. That access then runs again
 from its start and completes with its own answer, with its effect made
 once. The core's steps are those of the specification
 (Register access). Own answer means the read data and error bit of the

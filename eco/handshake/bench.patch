@@ -124,7 +124,7 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
    endtask
  
    task automatic write_reg(bit [11:0] address, bit [31:0] data);
-@@ -772,6 +848,127 @@
+@@ -772,6 +848,133 @@
      apb_access(12'h000, 1'b0, 0, read_data, error);
    endtask
  
@@ -212,8 +212,10 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
 +  // start, in decode, execute and collect, and with the acknowledge. A window access asks for the
 +  // memory in cycle 10, and with the engine idle reads it in 11, merges in 12 and writes in 13.
 +  // The access gets pslverr, read data 0 and no effect, or its own answer and effect, and a read
-+  // in the first apb_clk cycle after the reset shows which.
-+  task automatic core_reset_access(bit [11:0] address, bit write, bit [31:0] data, int step, bit refused);
++  // in the first apb_clk cycle after the reset shows which. `length` is the number of clk rising
++  // edges at which rst_n is low.
++  task automatic core_reset_access(bit [11:0] address, bit write, bit [31:0] data, int step, bit refused,
++                                   int length);
 +    bit [31:0] read_data;
 +    bit error;
 +    wait_until(cycle + 30);
@@ -221,17 +223,21 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
 +      apb_access(address, write, data, read_data, error);
 +      begin
 +        wait (apb_psel === 1'b1);
-+        core_reset(cycle + step - CORE_RESET_DELAY, 60);
++        core_reset(cycle + step - CORE_RESET_DELAY, length);
 +      end
 +    join
 +    if (error != refused) begin
-+      fail($sformatf("access to %h with a core reset from its cycle %0d: pslverr %b, %b expected",
-+                     address, step, error, refused));
++      fail($sformatf("access to %h with a %0d-edge core reset from its cycle %0d: pslverr %b, %b expected",
++                     address, length, step, error, refused));
 +    end
 +    wait_until(reset_high);
 +    @(negedge apb_clk);
 +    apb_last_edge = $realtime;
-+    check_reg(address);
++    read_reg(address, read_data);
++    if (write && !refused && read_data != data) begin
++      fail($sformatf("write of %h to %h with a %0d-edge core reset from its cycle %0d read back as %h",
++                     data, address, length, step, read_data));
++    end
 +  endtask
 +
 +  // Accesses in the first apb_clk cycle after each power-up reset ends. The core refuses the first
@@ -252,29 +258,39 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
    // TESTS
    longint line_one;
  
-@@ -1077,10 +1274,31 @@
+@@ -1077,10 +1280,41 @@
      check_status(STATUS_UNDERRUN, 1);
      next_unmarked = -1;
      if (offered_after_reset != 3) fail($sformatf("a beat was offered in the first cycle after %0d of 3 core resets", offered_after_reset));
 +
 +    // access steps met by a core reset
 +    foreach (generators[k]) generators[k].stop = cycle;
-+    core_reset_access(12'h11C, 1'b1, 32'h0000_0111, 7, 1'b1);
-+    core_reset_access(12'h11C, 1'b1, 32'h0000_0222, 8, 1'b1);
-+    core_reset_access(12'h11C, 1'b1, 32'h0000_0333, 9, 1'b0);
-+    core_reset_access(12'h11C, 1'b1, 32'h0000_0444, 10, 1'b0);
-+    core_reset_access(12'h11C, 1'b1, 32'h0000_0555, 11, 1'b0);
-+    core_reset_access(12'h11C, 1'b1, 32'h0000_0666, 20, 1'b0);
-+    core_reset_access(12'h11C, 1'b0, 0, 8, 1'b1);
-+    core_reset_access(12'h11C, 1'b0, 0, 9, 1'b0);
-+    core_reset_access(12'h8A4, 1'b1, 32'h0000_0999, 9, 1'b1);
-+    core_reset_access(12'h8A4, 1'b1, 32'h0000_0AAA, 10, 1'b1);
-+    core_reset_access(12'h8A4, 1'b1, 32'h0000_0BBB, 12, 1'b1);
-+    core_reset_access(12'h8A4, 1'b1, 32'h0000_0CCC, 13, 1'b0);
-+    core_reset_access(12'h8A4, 1'b1, 32'h0000_0DDD, 14, 1'b0);
-+    core_reset_access(12'h8A4, 1'b0, 0, 11, 1'b1);
-+    core_reset_access(12'h8A4, 1'b0, 0, 12, 1'b0);
-+    core_reset_access(12'h8A4, 1'b0, 0, 13, 1'b0);
++    core_reset_access(12'h11C, 1'b1, 32'h0000_0111, 7, 1'b1, 60);
++    core_reset_access(12'h11C, 1'b1, 32'h0000_0222, 8, 1'b1, 60);
++    core_reset_access(12'h11C, 1'b1, 32'h0000_0333, 9, 1'b0, 60);
++    core_reset_access(12'h11C, 1'b1, 32'h0000_0444, 10, 1'b0, 60);
++    core_reset_access(12'h11C, 1'b1, 32'h0000_0555, 11, 1'b0, 60);
++    core_reset_access(12'h11C, 1'b1, 32'h0000_0666, 20, 1'b0, 60);
++    core_reset_access(12'h11C, 1'b0, 0, 8, 1'b1, 60);
++    core_reset_access(12'h11C, 1'b0, 0, 9, 1'b0, 60);
++    core_reset_access(12'h8A4, 1'b1, 32'h0000_0999, 9, 1'b1, 60);
++    core_reset_access(12'h8A4, 1'b1, 32'h0000_0AAA, 10, 1'b1, 60);
++    core_reset_access(12'h8A4, 1'b1, 32'h0000_0BBB, 12, 1'b1, 60);
++    core_reset_access(12'h8A4, 1'b1, 32'h0000_0CCC, 13, 1'b0, 60);
++    core_reset_access(12'h8A4, 1'b1, 32'h0000_0DDD, 14, 1'b0, 60);
++    core_reset_access(12'h8A4, 1'b0, 0, 11, 1'b1, 60);
++    core_reset_access(12'h8A4, 1'b0, 0, 12, 1'b0, 60);
++    core_reset_access(12'h8A4, 1'b0, 0, 13, 1'b0, 60);
++
++    // A core reset with rst_n low at only one or two clk edges holds the logic in reset for as many
++    // cycles. An access that it meets in its decode step, or a window access in its execute step or
++    // window wait, runs again from its start and must complete with its own answer.
++    for (int length = 1; length <= 2; length++) begin
++      core_reset_access(12'h11C, 1'b1, 32'h0000_0100 + length, 8, 1'b0, length);
++      core_reset_access(12'h8A4, 1'b1, 32'h0000_0E00 + length, 9, 1'b0, length);
++      core_reset_access(12'h8A4, 1'b0, 0, 10, 1'b0, length);
++      core_reset_access(12'h8A4, 1'b0, 0, 11, 1'b0, length);
++    end
    endtask
  
    task automatic test_apb_reset();
@@ -284,7 +300,7 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
      profile_short(32, 2, 0);
      configure();
      start = cycle + 40;
-@@ -1092,6 +1310,20 @@
+@@ -1092,6 +1326,20 @@
      check_reg(12'h324);
      apb_reset_during_access(12'h004, 32'h0000_0007);
      check_reg(12'h004);
@@ -305,7 +321,7 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
      wait_until(start + 25 * 600);
    endtask
  
-@@ -1235,9 +1467,43 @@
+@@ -1235,9 +1483,43 @@
        if (random.below(2) == 1) write_reg(point, random.next());
        else check_reg(point);
      end
@@ -349,7 +365,7 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
    endtask
  
    // RUN
-@@ -1297,18 +1563,31 @@
+@@ -1297,18 +1579,31 @@
      end
      apb_abort = 1'b0;
      apb_last_edge = -1.0;
