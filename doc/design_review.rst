@@ -133,7 +133,8 @@ Register handshake of release 1.1
 ---------------------------------
 
 The change of release 1.1 was reviewed in the same way, by a reviewer who
-had the requirements and the plan of the change, and gave H1 to H5. Where
+had the requirements and the plan of the change, and gave H1 to H5. The
+testbench of the change found H6 afterwards. Where
 the RTL differs from the plan, the fix column says so.
 
 .. list-table::
@@ -209,3 +210,17 @@ the RTL differs from the plan, the fix column says so.
        idle and 6 to 8 back-to-back.
      - ``registers`` (back-to-back register and window accesses), which
        prints the access times as figures
+   * - H6
+     - Found by the testbench of the change, not by the review. A core
+       reset that kept the logic in reset for one cycle met a window access
+       in its execute step or its wait for the memory. The reset emptied
+       the steps, ``busy`` stayed set, and no answer and no refusal came, so
+       ``apb_pready`` never rose and every later access waited too.
+     - high
+     - ``busy`` clears whenever the steps are empty without an answer, so
+       the access restarts once the reset ends and completes with its own
+       answer. The interface notes state the outcome of a core reset
+       shorter than 5 ``clk`` cycles at ``rst_n``.
+     - ``core_reset`` (core resets of one and two ``clk`` edges in the
+       decode, execute and memory wait steps), which fails on the RTL
+       before the fix
