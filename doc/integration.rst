@@ -486,8 +486,9 @@ chains. For the chip it changes:
 
 The hand-off views of release 1.1 are written from the ECO database
 (``make handshake`` writes them into ``build/handoff_handshake``) and read
-back in the same way as those of release 1.0. `Figures of the present
-layout`_ gives the read-back of the release 1.0 views.
+back in the same way as those of release 1.0, and `Figures of the present
+layout`_ gives their read-back. The abstract LEF is byte for byte that of
+release 1.0, and the netlist has the same ports in the same order.
 
 Estimates and what was not checked
 ----------------------------------
@@ -520,7 +521,10 @@ Figures of the present layout
 These figures change with every layout. The rows marked read-back come from
 the read-back of the hand-off views (``scripts/handoff.mk``, target
 ``handoff-readback``, which writes ``build/handoff_readback/summary.txt``),
-here of the views whose netlist has the sha256 prefix 037e2dd57bf4. Slacks
+here of the release 1.1 views, whose netlist has the sha256 prefix
+99c43338a0c9. The release 1.0 views (prefix 037e2dd57bf4) read back within
+5 ps of these on every row, except the setup slack of ``apb_psel``
+(+5621.3 ps). Slacks
 and times are in ps, SS at the slow corner with the slow SPEF and FF at the
 fast corner with the fast SPEF.
 
@@ -537,50 +541,50 @@ fast corner with the fast SPEF.
      - +9.9
      - read-back, timing ``func``
    * - ``clk`` insertion, every sink including the SRAMs
-     - 160.0 to 257.8 at SS, 93.6 to 153.8 at FF
+     - 160.1 to 257.9 at SS, 93.6 to 153.8 at FF
      - read-back, timing ``func``
    * - ``apb_clk`` insertion
-     - 47.8 to 59.3 at SS, 28.0 to 34.0 at FF
+     - 48.0 to 59.3 at SS, 28.0 to 34.0 at FF
      - read-back, timing ``func``
    * - Clock tree path in the Liberty views, ``clk``
-     - 141.3 to 217.5 (SS), 107.3 to 165.1 (TT), 88.3 to 136.1 (FF)
+     - 141.3 to 217.5 (SS), 107.3 to 165.1 (TT), 88.4 to 136.1 (FF)
      - read-back, Liberty
    * - Clock tree path in the Liberty views, ``apb_clk``
-     - 41.0 to 45.3 (SS), 30.8 to 33.7 (TT), 25.1 to 27.2 (FF)
+     - 41.2 to 45.3 (SS), 30.9 to 33.7 (TT), 25.0 to 27.2 (FF)
      - read-back, Liberty
    * - ``clk`` reference pin and its arrival
-     - ``u_regs.g_steer[114].word[0]$_DFF_P_/CLK``, 200.2 to 237.5 at SS,
-       116.7 to 136.9 at FF
+     - ``u_regs.g_steer[114].word[0]$_DFF_P_/CLK``, 200.0 to 237.3 at SS,
+       116.6 to 136.8 at FF
      - read-back, timing ``func``
    * - ``apb_clk`` reference pin and its arrival
-     - ``apb_rst$_DFF_P_/CLK``, 48.7 to 58.8 at SS, 28.5 to 33.7 at FF
+     - ``apb_rst$_DFF_P_/CLK``, 48.6 to 58.7 at SS, 28.5 to 33.7 at FF
      - read-back, timing ``func``
    * - ``psum_in_*`` slack, setup at SS and hold at FF
-     - +228.0 and +17.2 (``psum_in_data``)
+     - +230.0 and +17.0 (``psum_in_data``)
      - read-back, port groups
    * - ``psum_out_*`` slack, setup at SS and hold at FF
-     - +237.1 (``psum_out_data``) and +55.9 (``psum_out_beam``)
+     - +236.8 (``psum_out_data``) and +56.0 (``psum_out_beam``)
      - read-back, port groups
    * - Cascade link, ``S_out + S_in - 170`` at SS and ``H_out + H_in`` at FF
-     - 295.1 and 73.1
+     - 296.8 and 73.0
      - from the two rows above
    * - Stream ingress slack
-     - +99.7 setup (``s_axis_tdest``), +13.5 hold (``s_axis_tdata``)
+     - +99.9 setup (``s_axis_tdest``), +13.4 hold (``s_axis_tdata``)
      - read-back, port groups
    * - ``s_axis_tready`` slack
-     - +288.2 setup, +61.1 hold
+     - +288.0 setup, +61.2 hold
      - read-back, port groups
    * - ``line_start`` slack
-     - +170.9 setup, +24.0 hold
+     - +175.0 setup, +22.9 hold
      - read-back, port groups
    * - APB slack
-     - +5621.3 setup (``apb_psel``), +12.6 hold (``apb_pwdata``)
+     - +5526.2 setup (``apb_psel``), +12.6 hold (``apb_pwdata``)
      - read-back, port groups
    * - ``scan_in`` and ``scan_out`` slack, functional mode
-     - +147.4 and +162.1 setup, +14.6 and +64.8 hold
+     - +147.6 and +161.8 setup, +15.3 and +64.9 hold
      - read-back, port groups
    * - Shift mode, worst setup at SS and hold at FF
-     - +924.6 and +9.9
+     - +924.7 and +9.9
      - read-back, timing ``shift``
    * - Scan chains
      - 32 chains; 0 to 8 of 524 flops, true; 9 to 31 of 523, inverting;
@@ -588,14 +592,14 @@ fast corner with the fast SPEF.
      - ``scripts/scan_chains.py`` on the hand-off netlist, and
        ``build/pnr/reports/5_cts_scan_chains.txt``
    * - Sign-off setup and hold slack
-     - +48.9 at SS, +9.0 at FF
-     - ``runs/signoff.csv``, run ``closure_signoff``
+     - +49.0 at SS, +9.0 at FF
+     - ``runs/signoff.csv``, run ``handshake_signoff``
    * - Power
-     - 54.7 mW, an estimate
-     - ``runs/signoff.csv``, run ``closure_signoff``
+     - 54.5 mW, an estimate
+     - ``runs/signoff.csv``, run ``handshake_signoff``
    * - Static IR drop
      - 1.85% (13.0 mV), an estimate
-     - run ``closure_signoff``
+     - run ``handshake_signoff``
    * - Shift mode in the sign-off
-     - setup +924.7, hold +9.0 at FF
-     - run ``closure_signoff``
+     - setup +924.8, hold +9.0 at FF
+     - run ``handshake_signoff``

@@ -127,3 +127,23 @@ fix. ``siamang_rbf_layout.png`` is made from the final picture of the flow by
      - 0
      - 0
      - 9,731 um2 of cells, 55,055 placed cells
+   * - `hs_try1 <handshake_eco.rst>`_
+     - 8ed5de8 and ``eco/handshake`` of 7fb5da4
+     - handshake change on the release layout, full sign-off (all but
+       ``record`` passed)
+     - +48.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 9,734 um2 of cells, 55,187 placed cells, wire 406,784 um
+   * - `handshake_signoff <handshake_eco.rst>`_
+     - 8ed5de8 and ``eco/handshake`` of d2b00bf
+     - handshake change with start places by net, full sign-off with
+       ``--record``, SIGNOFF PASS
+     - +49.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 9,741 um2 of cells, 55,285 placed cells, wire 360,257 um

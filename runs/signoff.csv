@@ -14,3 +14,22 @@ siamang_rbf,setup_slack_ns,0.048938
 siamang_rbf,synth_cells,50274
 siamang_rbf,timed_endpoints,68888
 siamang_rbf,wire_length_um,357765
+siamang_rbf_handshake,bench_beam_sums_per_sample,4
+siamang_rbf_handshake,bench_psum_latency_cycles,2
+siamang_rbf_handshake,bench_register_access_cycles,6
+siamang_rbf_handshake,bench_register_first_access_cycles,5
+siamang_rbf_handshake,bench_window_access_max_cycles,8
+siamang_rbf_handshake,bench_window_access_min_cycles,5
+siamang_rbf_handshake,cell_area_um2,9741.2
+siamang_rbf_handshake,core_area_um2,39237.7
+siamang_rbf_handshake,die_area_um2,40464.7
+siamang_rbf_handshake,excepted_endpoints,494
+siamang_rbf_handshake,exceptions,10
+siamang_rbf_handshake,hold_slack_ns,0.009045
+siamang_rbf_handshake,max_delays_ns,1
+siamang_rbf_handshake,period_ns,1
+siamang_rbf_handshake,power_mw,54.5227
+siamang_rbf_handshake,setup_slack_ns,0.049049
+siamang_rbf_handshake,synth_cells,50389
+siamang_rbf_handshake,timed_endpoints,68888
+siamang_rbf_handshake,wire_length_um,360257
