@@ -5,7 +5,8 @@ Each row is a run that decided something. Setup and hold are worst slacks at
 SS and FF respectively, in ps. Rows before the clock tree use ideal clocks.
 The records beside this table give the report lines, the diagnosis and the
 fix. ``siamang_rbf_layout.png`` is made from the final picture of the flow by
-``make runs/siamang_rbf_layout.png``.
+``make runs/siamang_rbf_layout.png``, since release 1.1 with
+``PNR_DIR=build/pnr_handshake`` (the layout of the change).
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +148,13 @@ fix. ``siamang_rbf_layout.png`` is made from the final picture of the flow by
      - 0
      - 0
      - 9,741 um2 of cells, 55,285 placed cells, wire 360,257 um
+   * - `release_1_1 <release_1_1.rst>`_
+     - 8ed5de8 and ``eco/handshake`` of 4782dd9
+     - clean checkout, both configurations signed off, release bars on the
+       change, SIGNOFF PASS
+     - +49.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 9,741 um2 of cells, 55,285 placed cells
