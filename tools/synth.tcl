@@ -40,7 +40,8 @@ read_rtl -top siamang_rbf -ignore_assertions $rtl_files
 link_design siamang_rbf
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff $sdc_file
+# A grade's constraints set its period and read the base file from their own folder.
+read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
 
 # The clock gates are instances of the kit's cell, and one that is always enabled would otherwise go.
 set_dont_touch [get_cells -hierarchical *u_icg]
