@@ -1,24 +1,4 @@
 #!/usr/bin/env python3
-"""Finds the registers whose next state differs between two synthesized
-netlists of the slice, and writes the fan-in cones of the new netlist that
-the layout change copies into the routed database.
-
-    eco_cones.py --old OLD.v --old-registers OLD.tsv --new NEW.v
-                 --new-registers NEW.tsv --liberty LIB... --patch OUT.tsv
-                 --report OUT.rpt
-
-Registers are paired by their RTL name (the register records of synthesis),
-clock gates and memories by instance name. Both netlists are evaluated on the
-same random values of every register, memory output and input port, and an
-end point whose values differ in any of the words has changed. The cones of
-the changed end points are then taken from the new netlist up to registers,
-memory outputs and ports.
-
-The patch lists, one a line:
-    cell NAME MASTER
-    pin NAME PIN NET          NET is new:NAME, reg:INSTANCE:PIN, macro:INSTANCE:PIN or port:NAME
-    endpoint INSTANCE PIN NET the pin of a kept register, gate or memory that the new cone drives
-"""
 import argparse
 import collections
 import gzip

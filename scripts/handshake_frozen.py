@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the cells that the handshake change removed into the except list of
-the [frozen] table of signoff/siamang_rbf_handshake.toml, from the change
-report of the ECO stage.
-
-    handshake_frozen.py CHANGES.rpt CONFIG.toml [--check]
-
-With --check it only compares, and exits 1 when the list differs.
-"""
 import re
 import sys
 

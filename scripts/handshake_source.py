@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Builds the patched copy of the design for the handshake change.
-
-Copies the frozen RTL, testbench, memory models and four-state test into a
-folder, applies each patch of eco/handshake with patch -p1, and writes a
-design description whose paths point into the copy. Files whose content is
-unchanged keep their dates, so nothing downstream reruns without cause.
-
-    handshake_source.py OUT_DIR PATCH...
-"""
 import json
 import pathlib
 import shutil
