@@ -101,6 +101,28 @@ check-cases: $(UTIL_DB)
 	$(call expect_failure,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_NETLIST=tests/cases/stage_unbalanced.v \
 	  CHECK_TOP=stage_unbalanced CHECK_SDC=tests/cases/stage_unbalanced.sdc $(ROUTER_RUN) scripts/stage_balance.tcl,stage_balance,^Balance:.*|^FAIL)
 
+# The path and power tables stop on a report cut short, rather than print
+# what was read before the cut.
+.PHONY: check-worst-paths-cases check-power-parts-cases
+check-worst-paths-cases:
+	$(call expect_failure,$(PYTHON) scripts/worst_paths.py --report tests/cases/timing_report_truncated.txt,worst_paths,^worst paths:.*truncated)
+
+check-power-parts-cases:
+	$(call expect_failure,$(PYTHON) scripts/power_parts.py tests/cases/power_truncated,power_parts,^power parts:.*cannot read)
+
+# WORST PATHS AND POWER BY PART
+# Not checks: tables for a run record from one sign-off run folder, or two for
+# the power table.
+WORST_PATHS_RUN ?= $(SIGNOFF_OUT)
+POWER_PARTS_RUNS ?= $(SIGNOFF_OUT) $(HS_SIGNOFF_OUT)
+
+.PHONY: worst-paths power-parts
+worst-paths:
+	@$(PYTHON) scripts/worst_paths.py $(WORST_PATHS_RUN)
+
+power-parts:
+	@$(PYTHON) scripts/power_parts.py $(POWER_PARTS_RUNS)
+
 # HOLD BUFFER REPORT
 # Not a check: counts the hold buffers of a database by path class.
 HOLD_DB ?= build/pnr/7_final.odb
