@@ -20,7 +20,7 @@ EQUIV_CHECK_SCRIPT := tools/equivalence.py
 EQUIV_CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 equivalence_comma := ,
 
-.PHONY: check-equivalence check-equivalence-handshake check-equivalence-cases
+.PHONY: check-equivalence check-equivalence-handshake check-equivalence-grade check-equivalence-cases
 
 # REFERENCE
 # The reference holds the flip-flops of its own synthesis run, and bits that synthesis removed are wires or
@@ -69,6 +69,13 @@ check-equivalence: $(EQUIV_CHECK_REFERENCE)/words.v $(EQUIV_CHECK_NETLIST)
 check-equivalence-handshake:
 	@$(EQUIV_CHECK_MAKE) check-equivalence EQUIV_CHECK_NETLIST=build/pnr_handshake/final.v \
 	    EQUIV_CHECK_DESIGN=build/handshake/src/design.json EQUIV_CHECK_DIR=build/equivalence/handshake
+
+# 1.1 GHZ GRADE
+# The reference is synthesized under the grade's constraints, as the grade's netlist was.
+check-equivalence-grade:
+	@$(EQUIV_CHECK_MAKE) check-equivalence EQUIV_CHECK_NETLIST=build/pnr_1100mhz/final.v \
+	    EQUIV_CHECK_DESIGN=build/grade_1100mhz/design.json EQUIV_CHECK_SDC=constraints/func_1100mhz.sdc \
+	    EQUIV_CHECK_DIR=build/equivalence/grade_1100mhz
 
 # BAD INPUT
 # The first AND2 of the release netlist becomes an OR2. The proof must end with exit 1 and points that differ, so a
