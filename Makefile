@@ -6,7 +6,7 @@ SHIFT_SDC_FILE ?= constraints/shift.sdc
 PNR_DIR ?= build/pnr
 REPORTS_DIR = $(PNR_DIR)/reports
 PYTHON ?= python3
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 5
 
 -include tools/synthesis.mk
 include tools/layout.mk
@@ -195,6 +195,7 @@ handoff: $(HANDOFF_FILES)
 
 include scripts/handoff.mk
 include scripts/handshake.mk
+include scripts/grade.mk
 
 # SIGN-OFF
 # Every result is rebuilt as needed, then the full sign-off and the own checks
@@ -207,29 +208,58 @@ include scripts/four_state.mk
 OWN_CHECKS = $(shell test -f $(CHECKS_MK) && sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(CHECKS_MK) | sort -u)
 FAILED_LIST = build/signoff/failed.txt
 
-# Release 1.0 is rebuilt first, then the handshake change on its database.
-# Both configurations are signed off, and the own checks run on both layouts.
+# Release 1.0 is rebuilt first, then the handshake change on its database and
+# the 1.1 GHz grade from the release 1.1 source. The three configurations are
+# signed off, and the own checks run on every layout.
 HS_CONFIG := signoff/$(DESIGN_NAME)_handshake.toml
 HS_SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)_handshake
+RELEASE_FIRST_READ := 12
 HS_CHECK_VARS = CHECK_DIR=build/scripts_handshake FANOUT_DB=$(HS_PNR)/7_final.odb VT_DESIGN=$(HS_PNR)/final.def \
   BALANCE_DB=$(HS_PNR)/7_final.odb BALANCE_SPEF=$(HS_PNR)/7_final_slow.spef CLOCK_DEF=$(HS_PNR)/final.def \
-  CLOCK_SPEF=$(HS_PNR)/7_final_slow.spef LATENCY_NETLIST=$(HS_PNR)/final.v SCAN_NETLIST=$(HS_PNR)/final.v
+  CLOCK_SPEF=$(HS_PNR)/7_final_slow.spef LATENCY_NETLIST=$(HS_PNR)/final.v SCAN_NETLIST=$(HS_PNR)/final.v \
+  LATENCY_FIRST_READ=$(RELEASE_FIRST_READ)
 HS_OWN_CHECKS = check-fanout check-vt check-balance check-clock check-latency check-scan
 HS_READBACK_VARS = HANDOFF_DIR=$(HS_HANDOFF_DIR) READBACK_DIR=build/handoff_readback_handshake \
   READBACK_CONFIG=$(HS_CONFIG) READBACK_NAME=$(DESIGN_NAME)_handshake
 
-# The two sign-off runs go side by side, each on SIGNOFF_CORES cores, and
-# print their lines once both have ended.
-signoff: synth finish handoff handshake
+# The grade's checks run at its period, and its bank read to output latency
+# must equal release 1.1's.
+GRADE_SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)_$(GRADE)
+GRADE_CHECK_VARS = CHECK_DIR=build/scripts_$(GRADE) FANOUT_DB=$(GRADE_PNR)/7_final.odb VT_DESIGN=$(GRADE_PNR)/final.def \
+  UTIL_DB=$(GRADE_PNR)/4_place.odb BALANCE_DB=$(GRADE_PNR)/7_final.odb BALANCE_SPEF=$(GRADE_PNR)/7_final_slow.spef \
+  CLOCK_DEF=$(GRADE_PNR)/final.def CLOCK_SPEF=$(GRADE_PNR)/7_final_slow.spef LATENCY_NETLIST=$(GRADE_PNR)/final.v \
+  SCAN_NETLIST=$(GRADE_PNR)/final.v CHECK_SDC=$(GRADE_SDC) CHECK_PERIOD_NS=$(GRADE_PERIOD_NS) \
+  LATENCY_FIRST_READ=$(RELEASE_FIRST_READ) FOUR_STATE_HS_NETLIST=$(GRADE_PNR)/final.v
+GRADE_OWN_CHECKS = check-fanout check-vt check-util check-balance check-clock check-latency check-scan \
+  check-four-state-handshake
+GRADE_READBACK_VARS = HANDOFF_DIR=$(GRADE_HANDOFF_DIR) READBACK_DIR=build/handoff_readback_$(GRADE) \
+  READBACK_CONFIG=$(GRADE_CONFIG) READBACK_NAME=$(DESIGN_NAME)_$(GRADE)
+
+# RELEASED LAYOUTS
+# Releases 1.0 and 1.1 must rebuild to their released final DEFs.
+.PHONY: check-release-defs check-release-defs-cases
+check-release-defs:
+	sha256sum --check --strict signoff/release_defs.sha256
+
+check-release-defs-cases:
+	$(call expect_failure,sha256sum --check --strict tests/cases/release_defs_wrong.sha256,release_defs,FAILED)
+
+# The three sign-off runs go side by side, each on SIGNOFF_CORES cores, and
+# print their lines once all have ended.
+signoff: synth finish handoff handshake grade-place grade
 	@mkdir -p build/signoff && rm -f $(FAILED_LIST) && touch $(FAILED_LIST)
 	@signoff run -j $(SIGNOFF_CORES) signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) > build/signoff/base.log 2>&1 & \
 	  base=$$!; \
 	  signoff run -j $(SIGNOFF_CORES) $(HS_CONFIG) --out $(HS_SIGNOFF_OUT) > build/signoff/handshake.log 2>&1 & \
 	  handshake=$$!; \
+	  signoff run -j $(SIGNOFF_CORES) $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) > build/signoff/grade.log 2>&1 & \
+	  grade=$$!; \
 	  wait $$base || echo "signoff run signoff/$(DESIGN_NAME).toml" >> $(FAILED_LIST); \
 	  wait $$handshake || echo "signoff run $(HS_CONFIG)" >> $(FAILED_LIST); \
-	  cat build/signoff/base.log build/signoff/handshake.log
-	@for check in $(OWN_CHECKS) handoff-readback handoff-readback-cases check-equivalence check-equivalence-cases; do \
+	  wait $$grade || echo "signoff run $(GRADE_CONFIG)" >> $(FAILED_LIST); \
+	  cat build/signoff/base.log build/signoff/handshake.log build/signoff/grade.log
+	@for check in check-release-defs check-release-defs-cases $(OWN_CHECKS) handoff-readback handoff-readback-cases \
+	    check-equivalence check-equivalence-cases; do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
 	@for check in $(HS_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $(HS_CHECK_VARS) $$check || echo "$$check (handshake)" >> $(FAILED_LIST); done
@@ -238,6 +268,10 @@ signoff: synth finish handoff handshake
 	    check-equivalence-handshake; do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
 	@$(MAKE) --no-print-directory $(HS_READBACK_VARS) handoff-readback || echo "handoff-readback (handshake)" >> $(FAILED_LIST)
+	@for check in $(GRADE_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(GRADE_CHECK_VARS) $$check || echo "$$check (grade)" >> $(FAILED_LIST); done
+	@$(MAKE) --no-print-directory check-equivalence-grade || echo check-equivalence-grade >> $(FAILED_LIST)
+	@$(MAKE) --no-print-directory $(GRADE_READBACK_VARS) handoff-readback || echo "handoff-readback (grade)" >> $(FAILED_LIST)
 	@if [ -s $(FAILED_LIST) ]; then echo "Failed:"; sed 's/^/  /' $(FAILED_LIST); exit 1; fi
 	@echo "Sign-off runs and own checks passed"
 
@@ -253,25 +287,34 @@ FORCE:
 # Each mode's constraints are read alone on the placed database: an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro
 # or an unconnected supply pin fails the stage.
-CHECK_MODES := func shift
+FLOW_CHECK_SDCS = $(SDC_FILE) $(SHIFT_SDC_FILE)
 
 check-flow: $(PNR_DIR)/4_place.odb
 	@mkdir -p $(PNR_DIR)/logs
-	@for mode in $(CHECK_MODES); do \
-	  CHECK_DB=$< CHECK_SDC=constraints/$$mode.sdc $(STAGE_ENV) $(ROUTER_RUN) flow/checks.tcl \
-	    > $(PNR_DIR)/logs/check_$$mode.log 2>&1; status=$$?; \
-	  grep -h '^Check:' $(PNR_DIR)/logs/check_$$mode.log; \
+	@for sdc in $(FLOW_CHECK_SDCS); do \
+	  log=$(PNR_DIR)/logs/check_$$(basename $$sdc .sdc).log; \
+	  CHECK_DB=$< CHECK_SDC=$$sdc $(STAGE_ENV) $(ROUTER_RUN) flow/checks.tcl > $$log 2>&1; status=$$?; \
+	  grep -h '^Check:' $$log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
 # CONTINUOUS INTEGRATION
-CI_CORES ?= 7
+CI_CORES ?= 5
 
-# The function checks of the two configurations run side by side.
+# The function checks of release 1.0 and release 1.1 run side by side, and the
+# grade's flow through placement runs beside both.
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-bench ci-early check-flow
-ci: ci-bench ci-flow check-flow check-cases handshake-frozen-check-cases
+.PHONY: ci ci-base ci-bench ci-early ci-grade check-flow
+ci: handshake-source grade-source
+	@mkdir -p build
+	@status=0; \
+	  $(MAKE) --no-print-directory ci-grade > build/ci_grade.log 2>&1 & grade=$$!; \
+	  $(MAKE) --no-print-directory ci-base || status=1; \
+	  wait $$grade || { status=1; echo "ci-grade failed"; }; \
+	  cat build/ci_grade.log; exit $$status
+
+ci-base: ci-bench ci-flow check-flow check-cases handshake-frozen-check-cases
 	$(MAKE) equiv NETLIST=$(PNR_DIR)/4_place.v
 	$(MAKE) ci-early
 
@@ -287,6 +330,14 @@ ci-bench: handshake-source
 
 ci-early: $(PNR_DIR)/4_place.def
 	signoff run -j $(CI_CORES) signoff/$(DESIGN_NAME).toml --early $< --out build/signoff_ci_early
+
+# The grade's lock, its flow through placement with the flow checks and the
+# proof of the placed netlist, and its early sign-off on the placed DEF.
+ci-grade: grade-place
+	signoff run -j 2 $(GRADE_CONFIG) --only lock --out build/signoff_ci_grade_lock
+	$(GRADE_MAKE) check-flow
+	$(GRADE_MAKE) equiv NETLIST=$(GRADE_PNR)/4_place.v EQUIV_DIR=build/eqcheck_$(GRADE)
+	signoff run -j $(CI_CORES) $(GRADE_CONFIG) --early $(GRADE_PNR)/4_place.def --out build/signoff_ci_grade_early
 
 # RUN RECORD PICTURE
 # The committed layout picture is the final picture scaled down to 600 pixels.

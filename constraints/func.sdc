@@ -1,5 +1,9 @@
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+# A speed grade sets clk_period before it reads this file.
+if {![info exists clk_period]} {
+    set clk_period 1000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -71,7 +75,7 @@ set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
 # rst_n and apb_rst_n reach only the first stages of their reset synchronizers. The wire from the pin, which has an
 # unclocked input delay of 0, is bounded to one core period, and hold is skipped because the pins have no timing
 # relation to either clock.
-set crossing_bound 1000
+set crossing_bound $clk_period
 set_input_delay 0 [get_ports {rst_n apb_rst_n}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]

@@ -19,6 +19,9 @@ CLOCK_SPEF ?= build/pnr/7_final_slow.spef
 LATENCY_NETLIST ?= build/pnr/final.v
 FOUR_STATE_NETLIST ?= build/syn/siamang_rbf.v
 SCAN_NETLIST ?= build/pnr/final.v
+CHECK_PERIOD_NS ?= 1.0
+CHECK_SDC ?= constraints/func.sdc
+LATENCY_FIRST_READ ?=
 
 .PHONY: checks check-fanout check-vt check-util check-balance check-clock check-latency check-four-state check-scan
 
@@ -49,10 +52,10 @@ check-util: $(UTIL_DB)
 
 check-balance: $(BALANCE_DB)
 	$(call run_check,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$< CHECK_CLOCK_TREE=$(BALANCE_CLOCK_TREE) \
-	  CHECK_SPEF=$(BALANCE_SPEF) $(ROUTER_RUN) scripts/stage_balance.tcl,stage_balance,^Balance:)
+	  CHECK_SPEF=$(BALANCE_SPEF) CHECK_SDC=$(CHECK_SDC) $(ROUTER_RUN) scripts/stage_balance.tcl,stage_balance,^Balance:)
 
 check-clock: $(CLOCK_DEF)
-	$(call run_check,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DEF=$< CHECK_SPEF=$(CLOCK_SPEF) \
+	$(call run_check,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DEF=$< CHECK_SPEF=$(CLOCK_SPEF) CHECK_SDC=$(CHECK_SDC) \
 	  $(ROUTER_RUN) scripts/clock_tree.tcl,clock_tree,^Clock tree:)
 
 # SIMULATIONS
@@ -61,14 +64,16 @@ $(CHECK_DIR)/cells/asap7_cells.v: scripts/cell_models.py
 
 check-four-state: $(FOUR_STATE_NETLIST) $(CHECK_MODELS)
 	$(call run_check,$(SIMULATE) four_state_reset_tb $(CHECK_DIR)/four_state_rtl.sim $(CHECK_MODELS) $(CHECK_RTL) \
-	  tests/four_state_reset_tb.sv,four_state_rtl,^four-state:|ERROR)
+	  tests/four_state_reset_tb.sv +period_ns=$(CHECK_PERIOD_NS),four_state_rtl,^four-state:|ERROR)
 	$(call run_check,$(SIMULATE) four_state_reset_tb $(CHECK_DIR)/four_state_netlist.sim $(CHECK_MODELS) $< \
-	  tests/four_state_reset_tb.sv,four_state_netlist,^four-state:|ERROR)
+	  tests/four_state_reset_tb.sv +period_ns=$(CHECK_PERIOD_NS),four_state_netlist,^four-state:|ERROR)
 
 # The latency run starts from a random state, and its log is judged afterwards.
+# A speed grade must show the release's cycles from a first read to the port.
 check-latency: $(LATENCY_NETLIST) $(CHECK_MODELS)
 	$(call run_check,$(SIMULATE_RANDOM) latency_tb $(CHECK_DIR)/latency.sim $(CHECK_MODELS) $< tests/latency_tb.sv \
-	  && $(PYTHON) scripts/latency_check $(CHECK_DIR)/latency.sim,latency,^Latency:)
+	  +period_ns=$(CHECK_PERIOD_NS) && $(PYTHON) scripts/latency_check $(CHECK_DIR)/latency.sim \
+	  $(if $(LATENCY_FIRST_READ),--first-read $(LATENCY_FIRST_READ)),latency,^Latency:)
 
 check-scan: $(SCAN_NETLIST) $(CHECK_MODELS)
 	$(call run_check,$(PYTHON) scripts/scan_chains.py $< $(CHECK_DIR)/scan_chains.txt,scan_chains,^Scan chains: [0-9]|broken|differ|no chain)
@@ -100,6 +105,8 @@ check-cases: $(UTIL_DB)
 	  $(ROUTER_RUN) scripts/fanout_check.tcl,fanout,^Fanout:.*(over|above|FAIL)|^FAIL)
 	$(call expect_failure,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_NETLIST=tests/cases/stage_unbalanced.v \
 	  CHECK_TOP=stage_unbalanced CHECK_SDC=tests/cases/stage_unbalanced.sdc $(ROUTER_RUN) scripts/stage_balance.tcl,stage_balance,^Balance:.*|^FAIL)
+	$(PYTHON) scripts/latency_check --self-test $(CASES_DIR)/latency > $(CASES_DIR)/latency_self_test.log
+	@tail -1 $(CASES_DIR)/latency_self_test.log
 
 # The path and power tables stop on a report cut short, rather than print
 # what was read before the cut.

@@ -18,7 +18,7 @@ FOUR_STATE_HS_RTL = $(addprefix $(FOUR_STATE_SRC)/,$(CHECK_RTL))
 define four_state_order
 	@echo "$(1):"
 	$(call run_check,$(SIMULATE) four_state_reset_tb $(CHECK_DIR)/$(1).sim $(CHECK_MODELS) $(2) $(FOUR_STATE_HS_TB) \
-	  +order=$(3),$(1),^four-state:|ERROR)
+	  +order=$(3) +period_ns=$(CHECK_PERIOD_NS),$(1),^four-state:|ERROR)
 	@grep -q '^four-state: order $(3),' $(CHECK_DIR)/$(1).sim || { echo "$(1): the test took no release order"; exit 1; }
 endef
 

@@ -10,7 +10,14 @@ module four_state_reset_tb;
   logic clk = 1'b0;
   logic apb_clk = 1'b0;
 
-  always #0.5 clk = !clk;
+  real period_ns;
+
+  // A speed grade gives its own period
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = !clk;
+  end
+
   always #5 apb_clk = !apb_clk;
 
   // PORTS
