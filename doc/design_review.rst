@@ -224,3 +224,74 @@ the RTL differs from the plan, the fix column says so.
      - ``core_reset`` (core resets of one and two ``clk`` edges in the
        decode, execute and memory wait steps), which fails on the RTL
        before the fix
+
+The 1.1 GHz grade
+-----------------
+
+The grade was reviewed in the same way, by a reviewer who had the
+requirements, the plan with the grade, and the limits of both grades,
+and who worked the budgets through. The review gave G1 to G4, and the plan
+and the grade's limits were fixed as the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The testbench takes its clock period from the design description,
+       and the plan changed the period only in the flow and the limits. The
+       power workload would then toggle ``clk`` at 1.0 ns against the
+       SDC's 0.909 ns, 10% slower where the power check allows 1%, so
+       power and IR drop would fail, or read about 9% low if the gap went
+       unseen. The bench would never run ``apb_clk`` at the grade's 11:1
+       ratio either.
+     - medium
+     - The grade's design description gives ``clk`` 0.909 ns, so bench,
+       coverage, mutants and workload run at the grade's period with
+       ``apb_clk`` at 11:1. Every figure of the bench that counts cycles
+       must come out as in release 1.1.
+     - the grade's sign-off ``bench``, ``power`` and ``ir`` checks, and the
+       bench figures in the release 1.2 record
+   * - G2
+     - The locked bar was a partial sum latency of at most 4 cycles, so a
+       grade that added a stage to close a path (3 cycles) would pass. A
+       chip with the frame offsets of release 1.1 would then take
+       ``psum_in`` a cycle early and drop every upstream sum. Nothing held
+       the bank read to output latency.
+     - medium
+     - The grade's limits pin ``bench_psum_latency_cycles`` at exactly 2,
+       and the bank read to output latency must equal release 1.1's (12
+       cycles from the first read) on the final netlist.
+     - the grade's sign-off ``goals`` check, and ``check-latency`` on the
+       grade's final netlist
+   * - G3
+     - 256 samples of history are 6.4 us at 40 MSPS but 5.82 us at
+       44 MSPS, and the delay window of 234.875 samples shrinks from
+       5.87 us to 5.34 us. A pair at a delay of 5.6 us is 224 samples at
+       40 MSPS, inside the window, and 246.4 samples at 44 MSPS, beyond
+       it, so it is masked and its channel drops out of that beam. Keeping
+       6.4 us would take 282 samples, more than a bank holds.
+     - medium
+     - None in the layout, since the banks and the outline are fixed. The
+       specification and the integration notes give the history and the
+       delay window in samples and in time for each grade.
+     - the documents. The masking itself is the release function, which
+       ``steer_window`` covers in samples.
+   * - G4
+     - The SRAM model is one typical table with a 218 ps access, derated to
+       240 ps. At 0.909 ns the stage after the bank read keeps about
+       +39 ps, so a slow-corner access above about 279 ps would fail it,
+       and the stage cannot be split without a cycle of latency. The
+       figures of that path were not marked as estimates.
+     - low
+     - The bank path figures are marked as estimates, the specification
+       derives the access that the stage tolerates (about 279 ps at
+       0.909 ns, 370 ps at 1.0 GHz), and the logic after the SRAM in that
+       stage stays as it is.
+     - the grade's sign-off timing on the typical-only view, marked as an
+       estimate in the release 1.2 record

@@ -490,16 +490,69 @@ back in the same way as those of release 1.0, and `Figures of the present
 layout`_ gives their read-back. The abstract LEF is byte for byte that of
 release 1.0, and the netlist has the same ports in the same order.
 
+The 1.1 GHz grade
+-----------------
+
+The 1.1 GHz grade is the slice of release 1.1 built for a front end at
+44 MSPS (specification, The 1.1 GHz grade). Outline, pins and their order,
+macro places, power grid and abstract are those of release 1.0 in both
+grades, and every latency and frame offset is the same in cycles, so either
+grade's views drop into the same floorplan, and the hook-up of `Cascade`_
+stands. For the chip it changes:
+
+- Views. The grade's hand-off views come from its own layout, a full
+  implementation at 0.909 ns, and not from the release 1.1 database. Its
+  netlist, parasitics, Liberty views, SDC and GDS are its own, and so are the
+  figures that depend on the layout (reference pins and their arrivals,
+  insertion delays, port slacks and the cascade link). `Figures of the
+  present layout`_ gives those of release 1.1. A chip at 1.1 GHz takes the
+  grade's views for all four slices.
+- Clock. ``clk`` runs at 1.1 GHz (0.909 ns) and the transmit is locked to a
+  44 MHz sample clock, with line starts still a whole number of 25-cycle
+  frames apart. ``apb_clk`` stays at 100 MHz, asynchronous, 11 ``clk``
+  cycles to one of its cycles, and shift mode stays at 100 MHz.
+- Port budgets. They keep their time, so the logic behind every ``clk`` port
+  has 91 ps less. For the cascade link the latest arrival at the output pins
+  becomes ``909 - 30 - 400 - S_out`` ps after the reference arrival, and the
+  wire and the skew between the slices must fit in ``S_out + S_in - 79`` ps
+  at SS. The same logic loses 91 ps in each of ``S_out`` and ``S_in``, so
+  the link has 91 ps less in all. The hold margin ``H_out + H_in`` does not
+  depend on the period.
+- Stream. The rules of `Line start and stream`_ count frames and cycles and
+  keep their counts, so they are shorter in time. A beat is offered within
+  five frames (114 ns) of its last sample, a marked beat comes at least 35
+  cycles (31.8 ns) after its ``line_start``, and ``L`` is 16 samples
+  (364 ns).
+- Resets. The power-up rule (``rst_n`` no earlier than 6 ``apb_clk`` cycles
+  after ``apb_rst_n`` fell) and the minimum APB reset (5 ``apb_clk``
+  cycles) are the same at the 11:1 ratio, as the specification derives for
+  the grade. Rules counted in ``clk`` cycles keep their counts.
+- History. The banks hold 256 samples per channel, 5.82 us at 44 MSPS
+  against 6.4 us at 40 MSPS, and the delay window of 0 to 234.875 samples is
+  0 to 5.34 us against 0 to 5.87 us. A pair whose total delay lies between
+  5.34 and 5.87 us is masked in the grade. Software that derives the
+  per-line parameters from the probe's geometry must use the grade's sample
+  time of 22.73 ns. The same geometry then gives about 10% more eighth
+  samples in ``FOCUS_START``, ``STEER`` and ``COMMON_DELAY``, and about 9%
+  less ``APERTURE_GROWTH`` per frame. The longest line is 16,382 frames,
+  372.3 us.
+- SRAM power. The grade assumes 1.65 mW a bank and 0.33 mW for the window
+  memory, the specification's figures scaled with the access rate.
+
 Estimates and what was not checked
 ----------------------------------
 
 - The SRAM views are typical only, with a 10% derate in the constraints.
   Every slack through an SRAM, in the netlist timing and in the block's
-  Liberty views, is an estimate.
+  Liberty views, is an estimate. In the 1.1 GHz grade the stage after the
+  bank read takes an access of up to about 279 ps against the 240 ps of the
+  derated typical view (specification, Bank read stage), and a slow-corner
+  SRAM above that would fail it.
 - Power and static IR drop rest on the stated SRAM power (1.5 mW a bank,
-  0.3 mW for the window memory) and on an activity from a run without cell
-  delays, so both are estimates. The IR drop is static with ideal supplies
-  at the M9 pins. Dynamic drop and electromigration were not analysed.
+  0.3 mW for the window memory, 1.65 and 0.33 mW in the 1.1 GHz grade) and
+  on an activity from a run without cell delays, so both are estimates. The
+  IR drop is static with ideal supplies at the M9 pins. Dynamic drop and
+  electromigration were not analysed.
 - The slow and fast SPEF are extracted with one set of RC rules and are the
   same file, so the fast corner differs from the slow one only by its cells.
 - The kit's FF Liberty has arcs that its SS cells lack for the XOR2, XNOR2

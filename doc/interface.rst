@@ -1,8 +1,9 @@
 Siamang-RBF interface
 =====================
 
-The slice has one fast clock (``clk``, 1.0 GHz) and one register clock
-(``apb_clk``, 100 MHz, asynchronous to ``clk``). Every port but the APB
+The slice has one fast clock (``clk``, 1.0 GHz, or 1.1 GHz in the faster
+grade) and one register clock (``apb_clk``, 100 MHz, asynchronous to
+``clk``). Everything below that counts ``clk`` cycles holds in both grades. Every port but the APB
 group and ``apb_rst_n`` belongs to ``clk``. Timing and cycle numbers below
 refer to the frame schedule of the specification, where ``t`` is the cycle
 in which ``line_start`` is high at the pin, ``O`` the frame offset and
@@ -21,7 +22,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz (1.1 GHz in the faster grade)
    * - ``rst_n``
      - in
      - 1
@@ -314,6 +315,9 @@ engine does not read, and a window access takes 5 or 6 cycles from idle,
 depending on the phase of the two clocks. The testbench's ``registers`` run
 measured window accesses of 5 to 8 cycles, from idle and back-to-back
 together, and register accesses of 5 from idle and 6 back-to-back.
+The times in ns are those of 1.0 GHz. In the 1.1 GHz grade they shrink with
+the period, and the counts in ``apb_clk`` cycles of the table hold
+(specification, The 1.1 GHz grade).
 
 A window write reaches the memory before the core acknowledges it. The
 engine reads the points of bank ``g`` at its refresh in every frame ``n``

@@ -8,6 +8,8 @@ eighth of a sample, weights the result with a window that grows with depth,
 and sums the 32 channels for four parallel receive beams. Four slices form a
 cascade, and each adds the partial sum of the slice before it. The slice is
 flat, on ASAP7, and closes at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+A second speed grade builds the same slice for 1.1 GHz, for a front end that
+samples at 44 MSPS (`The 1.1 GHz grade`_).
 
 The ports and registers are tabulated in the interface notes
 (``interface.rst``). What the chip must provide is in the integration notes
@@ -32,13 +34,13 @@ Sizes
    * - Window memory
      - ``fakeram7_64x28`` behind ``rbf_window_ram``, 128 points of 12 bits
    * - Sample time (frame)
-     - 25 ``clk`` cycles (40 MSPS at 1.0 GHz)
+     - 25 ``clk`` cycles (40 MSPS at 1.0 GHz, 44 MSPS at 1.1 GHz)
    * - Fixed latency ``L``
      - 16 samples
    * - Delay window
      - 0 to 1879 eighth samples (0 to 234.875 samples)
    * - Line length
-     - at most 16,382 frames (409 us)
+     - at most 16,382 frames (409.6 us at 40 MSPS)
 
 ``NUM_BEAMS`` is 4. At 5 beams a bank would be busy for 21 cycles of every
 frame, over the limit of 17, and at 3 the slice would miss the throughput of
@@ -123,7 +125,7 @@ the stream for every bank until it drains.
 A beat is written as one word. Word ``64 c + (b mod 64)`` of a bank holds
 beat ``b`` of its channel ``c`` (samples in bits 59:0, bits 63:60 zero), so
 every pair of adjacent samples lies in one word, and each channel keeps the
-last 64 beats (256 samples, 6.4 us).
+last 64 beats (256 samples, 6.4 us at 40 MSPS).
 
 Bank schedule
 ~~~~~~~~~~~~~
@@ -648,3 +650,280 @@ Release 1.0 behaved differently in these points:
 - After an APB reset the slave started an access once the synchronized
   acknowledge equalled its request, so a reset of one cycle could let a
   dropped access answer the next one.
+
+The 1.1 GHz grade
+-----------------
+
+The grade is the slice of release 1.1 built for a front end that samples at
+44 MSPS. Function, registers and handshake are unchanged, and every figure
+counted in ``clk`` cycles keeps its count, so a chip can take either grade's
+views without a change to its floorplan or its frame offsets. Only the period
+of ``clk`` changes, and with it every figure in time. The grade is a full
+implementation of the release 1.1 source at 0.909 ns on the floorplan, pins,
+macro places and power grid of release 1.0. Its targets are the grade's
+limits (``signoff/siamang_rbf_1100mhz.limits.toml``).
+
+Clock and sample rate
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - ``clk`` period
+     - 1.000 ns
+     - 0.909 ns
+   * - Sample time (25 ``clk`` cycles)
+     - 25.00 ns
+     - 22.73 ns
+   * - Sample rate
+     - 40 MSPS
+     - 44 MSPS
+   * - ``apb_clk``, and ``clk`` cycles in one of its cycles
+     - 100 MHz, 10
+     - 100 MHz, 11
+   * - Shift mode
+     - 100 MHz
+     - 100 MHz
+
+Uncertainty (30 ps setup, 10 ps hold), the 5% OCV and the corners are those
+of 1.0 GHz. Every slice of a chip runs on one clock, so a chip at 1.1 GHz
+takes the grade's views for all four slices.
+
+Latencies
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency
+     - Cycles
+     - 1.0 GHz
+     - 1.1 GHz
+   * - Partial sum in to out
+     - 2
+     - 2.00 ns
+     - 1.82 ns
+   * - Bank read to the beam's sum at ``psum_out``, from its first read
+     - 12
+     - 12.00 ns
+     - 10.91 ns
+   * - The same from the beam's last read
+     - 9
+     - 9.00 ns
+     - 8.18 ns
+   * - Frame offset per cascade position
+     - 2
+     - 2.00 ns
+     - 1.82 ns
+
+The limits stay in cycles (4 and 13). The grade's limits pin the partial sum
+at exactly 2 cycles. A slice that took 3 would be a cycle out of step with
+the frame offsets of release 1.1 (2 cycles per position), so the next slice
+would take ``psum_in`` a cycle before the sum arrived and drop it. The bank
+read to output latency must equal that of release 1.1 on the final netlist.
+
+History and delay window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Samples
+     - At 40 MSPS
+     - At 44 MSPS
+   * - History per channel
+     - 256
+     - 6.40 us
+     - 5.82 us
+   * - Delay window (0 to 1879 eighth samples)
+     - 0 to 234.875
+     - 0 to 5.87 us
+     - 0 to 5.34 us
+   * - Fixed latency ``L``
+     - 16
+     - 400 ns
+     - 364 ns
+   * - Longest line
+     - 16,382 frames
+     - 409.6 us
+     - 372.3 us
+
+The banks hold 256 samples in either grade, so the history and the delay
+window are the same in samples and 9% shorter in time at 44 MSPS. A pair
+whose total delay lies between 5.34 us and 5.87 us is inside the window at
+40 MSPS and masked in the grade. A delay of 5.6 us, for example, is 224
+samples at 40 MSPS and 246.4 samples at 44 MSPS. Keeping 6.4 us would need
+282 samples, more than a bank holds, and the banks and the outline are fixed.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets keep their time in the grade. The table gives the period
+less the budget, which is what the logic behind the port has before the
+30 ps setup uncertainty and the register's setup time come off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Left at 1.0 GHz
+     - Left at 1.1 GHz
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tdest`` in,
+       ``s_axis_tready`` out
+     - 500 ps
+     - 500 ps (50%)
+     - 409 ps (45.0%)
+   * - ``psum_in_*`` in
+     - 400 ps
+     - 600 ps (60%)
+     - 509 ps (56.0%)
+   * - ``psum_out_*`` out
+     - 400 ps
+     - 600 ps (60%)
+     - 509 ps (56.0%)
+   * - ``line_start`` in
+     - 550 ps
+     - 450 ps (45%)
+     - 359 ps (39.5%)
+   * - ``scan_in`` in, ``scan_out`` out, functional mode
+     - 500 ps
+     - 500 ps (50%)
+     - 409 ps (45.0%)
+   * - ``apb_p*`` in and out, on ``apb_clk``
+     - 4 ns
+     - 6 ns (60%)
+     - 6 ns (60%)
+
+We do not scale the budgets with the period, because they stand for the time
+spent outside the block. The deserializer's output delay, the wire from the
+transmit sequencer and the wire between two slices do not get faster with the
+clock. The logic behind every ``clk`` port therefore loses 91 ps. Each
+``clk`` port has a register at the pin, which keeps that logic short. The
+ingress is the tightest. Its worst path (``s_axis_tdest`` to the one-hot
+channel select) had +101 ps in the release 1.1 sign-off, which leaves about
++10 ps at 0.909 ns before any repair.
+
+Bank read stage
+~~~~~~~~~~~~~~~
+
+In cycle R+1 the bank's access, the pair select and the 13-bit difference
+reach the blend registers of the lane. The stage cannot be split without a
+cycle of bank path latency, which the grade may not add, so the access that
+it tolerates follows from the period. The release 1.1 sign-off timed it with
++130 ps at 1.0 GHz, with the typical view's 218 ps access derated by 10% to
+240 ps. We take the rest of the stage from that figure and keep it at
+0.909 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - Period less the setup uncertainty
+     - 1000 - 30 = 970 ps
+     - 909 - 30 = 879 ps
+   * - Rest of the stage, with the 5% OCV
+     - 970 - 130 - 240 = 600 ps
+     - 600 ps
+   * - Access that the stage tolerates
+     - 970 - 600 = 370 ps
+     - 879 - 600 = 279 ps
+   * - Slack at the derated 240 ps
+     - +130 ps
+     - 879 - 600 - 240 = +39 ps
+
+The rest of the stage is the SRAM's clock arrival against that of the blend
+registers, the one-hot select, the subtraction and the registers' setup
+time, all with the 5% late derate on every cell and net (about 570 ps
+without it). At 0.909 ns the stage takes an access of up to about 279 ps,
+16% above the derated typical figure and 28% above the typical 218 ps,
+where at 1.0 GHz it took about 370 ps. A slow-corner SRAM view whose access,
+as timed, exceeds about 279 ps would fail the stage. Its logic after the
+SRAM therefore stays as it is. The slacks, the rest of the stage and the
+access that it tolerates rest on the typical-only SRAM view and are
+estimates.
+
+Register clock and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``apb_clk`` stays at 100 MHz and asynchronous, so one of its cycles spans 11
+``clk`` cycles (10 ns over 0.909 ns) against 10, with a phase that drifts.
+The bound on the paths between the clocks and from the reset pins is one
+core period, now 909 ps. The handshake needs no ratio of the clocks, but
+the reset rules count ``clk`` edges within a limit in ``apb_clk`` cycles, so
+we work them again at 0.909 ns with the steps of `Power-up`_ and `Length of
+an APB reset`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 1.0 GHz
+     - 1.1 GHz
+   * - Request cleared, at most 5 ``apb_clk`` cycles after the fall of
+       ``apb_rst_n``
+     - 50 ns
+     - 50 ns
+   * - The core clears its flag and the acknowledge, at most 4 ``clk``
+       cycles after the request falls
+     - 4.00 ns
+     - 3.64 ns
+   * - Cleared request at the core, after the fall of ``apb_rst_n``
+     - 54 ns
+     - 53.64 ns
+   * - Core in reset after ``rst_n`` rises at 60 ns, at least 2 ``clk``
+       cycles
+     - until 62 ns
+     - until 61.82 ns
+   * - Margin between the two
+     - 8 ns
+     - 8.18 ns
+
+The margin covers the bound of 909 ps. With ``rst_n`` rising after 5 cycles
+(50 ns) the core would leave reset as early as 51.82 ns, before the request
+has reached it, so the power-up rule stays at 6 ``apb_clk`` cycles (60 ns,
+66 ``clk`` cycles in the grade).
+
+For the length of an APB reset, the core lowers any acknowledge within 4
+``clk`` cycles after the cleared request reaches it, 3.64 ns. With the bound
+of 909 ps on the way in and on the way back the acknowledge is low at the
+slave's first stage within 5.5 ns, still less than one ``apb_clk`` cycle, so
+it is low at r1 as before. The other steps count ``apb_clk`` edges only, and
+every APB reset still lasts at least 5 ``apb_clk`` cycles.
+
+The access times of the interface notes still hold. A register access is
+acknowledged at most 7 ``clk`` cycles (6.4 ns) after its request rises, in
+the second ``apb_clk`` cycle as at 1.0 GHz, so it takes 5 cycles from idle
+and 6 back-to-back. A window access is acknowledged 8 to 27 ``clk`` cycles
+after its request (7.3 to 24.5 ns), earlier in time than at 1.0 GHz, so the
+slave takes its acknowledge at the same ``apb_clk`` edge or an earlier one
+and no window access exceeds the range given there. Rules counted in
+``clk`` cycles, such as the shortest core reset with a defined outcome in the
+interface notes, keep their counts and are shorter in time.
+
+SRAM power and other targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM power of the specification (1.5 mW a bank, 0.3 mW the window
+memory) is taken at 1.0 GHz. The schedule is the same in cycles in the
+grade, so every SRAM makes 1.1 times as many accesses a second, and at a
+fixed energy per access its power grows in the same ratio::
+
+    bank      1.5 mW x 1.1 = 1.65 mW
+    window    0.3 mW x 1.1 = 0.33 mW
+
+The nine macros then take 13.53 mW against 12.30 mW. Scaling the whole
+figure treats it all as access power, which errs high by whatever leakage it
+holds. The static IR-drop limit stays 3% per rail, and the grade's power and
+IR drop, which rest on these stated figures, are estimates.
+
+The other targets are those of release 1.1: SLVT on at most 35% of
+instances, at most 24 sinks per core register, the worst SS paths of the
+lane stages within 25% of the period (227 ps in the grade), a start between
+48% and 56% of the L-shaped core, and the outline frozen at RTL freeze.
