@@ -12,8 +12,11 @@ SIGNOFF_CORES ?= 5
 include tools/layout.mk
 
 PNR_NETLIST ?= $(SYNTH_NETLIST)
+FLOORPLAN_PINS ?=
+PIN_REFERENCE ?= $(REPORTS_DIR)/1_floorplan_pins.txt
 STAGE_ENV = DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(SDC_FILE) \
-  SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(REPORTS_DIR) ECO_CHANGES=$(ECO_CHANGES)
+  SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(REPORTS_DIR) ECO_CHANGES=$(ECO_CHANGES) \
+  FLOORPLAN_PINS=$(FLOORPLAN_PINS)
 
 .PHONY: ci-flow floorplan pdn scan_swap place reports early-place cts route eco finish handoff signoff clean-pnr FORCE
 .DELETE_ON_ERROR:
@@ -42,7 +45,7 @@ define run_stage
 endef
 
 # FLOORPLAN
-$(PNR_DIR)/1_floorplan.stamp: $(PNR_NETLIST) $(SDC_FILE) flow/config.tcl flow/floorplan.tcl FORCE
+$(PNR_DIR)/1_floorplan.stamp: $(PNR_NETLIST) $(SDC_FILE) flow/config.tcl flow/floorplan.tcl $(FLOORPLAN_PINS) FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.stamp
@@ -82,7 +85,7 @@ $(PNR_DIR)/4_place.png: $(PNR_DIR)/4_place.def flow/picture.tcl
 	$(STAGE_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ $(VIEWER_RUN) flow/picture.tcl > $(PNR_DIR)/logs/4_place_picture.log 2>&1
 
 reports: $(PNR_DIR)/4_place.png $(PNR_DIR)/4_place.def
-	$(PYTHON) scripts/check_floorplan.py --floorplan-pins $(REPORTS_DIR)/1_floorplan_pins.txt $(PNR_DIR)/4_place.def
+	$(PYTHON) scripts/check_floorplan.py --floorplan-pins $(PIN_REFERENCE) $(PNR_DIR)/4_place.def
 	@cat $(REPORTS_DIR)/4_place_wns.rpt $(REPORTS_DIR)/4_place_utilization.rpt
 
 # CLOCK TREE
@@ -152,7 +155,7 @@ $(PNR_DIR)/7_final.png: $(PNR_DIR)/7_final.def flow/picture.tcl
 	$(STAGE_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ $(VIEWER_RUN) flow/picture.tcl > $(PNR_DIR)/logs/7_final_picture.log 2>&1
 
 finish: $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds $(PNR_DIR)/7_final.png
-	$(PYTHON) scripts/check_floorplan.py --pins-only --floorplan-pins $(REPORTS_DIR)/1_floorplan_pins.txt $(PNR_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py --pins-only --floorplan-pins $(PIN_REFERENCE) $(PNR_DIR)/final.def
 
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session of its own with one corner loaded,
@@ -236,13 +239,22 @@ GRADE_READBACK_VARS = HANDOFF_DIR=$(GRADE_HANDOFF_DIR) READBACK_DIR=build/handof
   READBACK_CONFIG=$(GRADE_CONFIG) READBACK_NAME=$(DESIGN_NAME)_$(GRADE)
 
 # RELEASED LAYOUTS
-# Releases 1.0 and 1.1 must rebuild to their released final DEFs.
-.PHONY: check-release-defs check-release-defs-cases
+# Releases 1.0 and 1.1 must rebuild to their released final DEFs, and the
+# floorplan of release 1.0 to the pin list that the grade takes.
+RELEASE_PINS := flow/release_pins.txt
+
+.PHONY: check-release-defs check-release-defs-cases check-release-pins check-release-pins-cases
 check-release-defs:
 	sha256sum --check --strict signoff/release_defs.sha256
 
 check-release-defs-cases:
 	$(call expect_failure,sha256sum --check --strict tests/cases/release_defs_wrong.sha256,release_defs,FAILED)
+
+check-release-pins: $(PNR_DIR)/1_floorplan.odb
+	grep -v '^#' $(RELEASE_PINS) | diff - $(REPORTS_DIR)/1_floorplan_pins.txt && echo "Release pins: $(RELEASE_PINS) as floorplanned"
+
+check-release-pins-cases:
+	$(call expect_failure,grep -v '^#' tests/cases/release_pins_moved.txt | diff - $(REPORTS_DIR)/1_floorplan_pins.txt,release_pins,^[<>] apb_clk)
 
 # The three sign-off runs go side by side, each on SIGNOFF_CORES cores, and
 # print their lines once all have ended.
@@ -258,7 +270,7 @@ signoff: synth finish handoff handshake grade-place grade
 	  wait $$handshake || echo "signoff run $(HS_CONFIG)" >> $(FAILED_LIST); \
 	  wait $$grade || echo "signoff run $(GRADE_CONFIG)" >> $(FAILED_LIST); \
 	  cat build/signoff/base.log build/signoff/handshake.log build/signoff/grade.log
-	@for check in check-release-defs check-release-defs-cases $(OWN_CHECKS) handoff-readback handoff-readback-cases \
+	@for check in check-release-defs check-release-defs-cases check-release-pins check-release-pins-cases $(OWN_CHECKS) handoff-readback handoff-readback-cases \
 	    check-equivalence check-equivalence-cases; do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
 	@for check in $(HS_OWN_CHECKS); do \

@@ -258,7 +258,7 @@ and the grade's limits were fixed as the table gives.
      - the grade's sign-off ``bench``, ``power`` and ``ir`` checks, and the
        bench figures in the release 1.2 record
    * - G2
-     - The locked bar was a partial sum latency of at most 4 cycles, so a
+     - The bar was a partial sum latency of at most 4 cycles, so a
        grade that added a stage to close a path (3 cycles) would pass. A
        chip with the frame offsets of release 1.1 would then take
        ``psum_in`` a cycle early and drop every upstream sum. Nothing held

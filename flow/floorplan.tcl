@@ -307,6 +307,29 @@ set_io_pin_constraint -pin_names [port_names {scan_*}] -region top:$core_x0-[exp
 place_pins -hor_layers M4 -ver_layers M5 \
   -exclude top:$mid_x-$die_x1 -exclude right:$mid_y-$die_y1
 
+# RELEASE PINS
+# A speed grade keeps the pins of release 1.0, so that either grade's abstract
+# fits the chip's floorplan. The pin placer follows the netlist, so each pin is
+# moved to the place that the release's pin list gives it.
+if {[info exists ::env(FLOORPLAN_PINS)] && $::env(FLOORPLAN_PINS) ne ""} {
+  set moved 0
+  set pin_list [open $::env(FLOORPLAN_PINS)]
+  foreach line [split [read $pin_list] "\n"] {
+    if {[string match "#*" $line] || [llength $line] != 6} {
+      continue
+    }
+    lassign $line name layer x0 y0 x1 y1
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pin $name of $::env(FLOORPLAN_PINS) is not a port of the design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr moved
+  }
+  close $pin_list
+  puts "Floorplan: $moved pins placed from $::env(FLOORPLAN_PINS)"
+}
+
 # ROUTING LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
