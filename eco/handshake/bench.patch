@@ -1,6 +1,8 @@
 Release 1.1 testbench: accesses in the first apb_clk cycle after every reset and from both power-up
 release orders, shortest APB resets and core resets over the phases of an access, access times as
-figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
+figures, checks of the bench's own resets, a commit at every frame offset, and every steering bit
+in both states. Resets and access phases follow the period, so the bench also runs at the 1.1 GHz
+grade's. Apply with patch -p1 to a copy.
 
 --- a/tb/siamang_rbf_tb.sv
 +++ b/tb/siamang_rbf_tb.sv
@@ -17,7 +19,7 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
 +  localparam int     REGISTER_CYCLES      = 5;     // register access from idle
 +  localparam int     REGISTER_BACK_CYCLES = 6;     // register access right after another
 +  localparam longint CORE_RELEASE         = 200;   // rst_n rise when apb_rst_n is released first
-+  localparam int     PHASE_CYCLES         = 2 * FRAME_CYCLES;   // two frames hold a whole number of apb_clk cycles
++  localparam int     PHASE_CYCLES         = FRAME_CYCLES;   // the weight engine repeats every frame
 +
    // CLOCKS
    initial begin
@@ -31,7 +33,7 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
    end
  
    // ERRORS
-@@ -598,9 +609,66 @@
+@@ -598,9 +609,82 @@
      end
    end
  
@@ -67,6 +69,22 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
 +    end
 +  end
 +
++  // CORE CLOCK EDGES
++  real    clk_rise;                 // time of the last clk rising edge
++  real    clk_step;                 // clk period as simulated
++  longint clk_rise_cycle;           // cycle that the last clk rising edge begins
++
++  always @(posedge clk) begin
++    clk_step = $realtime - clk_rise;
++    clk_rise = $realtime;
++    clk_rise_cycle = cycle + 1;
++  end
++
++  // Cycle that begins at clk rising edge `edges` after time `moment`.
++  function automatic longint cycle_after(real moment, int edges);
++    return clk_rise_cycle + longint'($floor((moment - clk_rise) / clk_step)) + edges;
++  endfunction
++
    // APB MASTER
    bit  apb_abort;
    real apb_last_edge;
@@ -98,7 +116,7 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
  
    task automatic apb_idle();
      apb_psel = 1'b0;
-@@ -615,7 +683,11 @@
+@@ -615,7 +699,11 @@
      longint start;
      int waited;
      string problem;
@@ -110,7 +128,7 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
      apb_psel = 1'b1;
      apb_penable = 1'b0;
      apb_paddr = address;
-@@ -645,9 +717,13 @@
+@@ -645,9 +733,13 @@
      if ($isunknown({apb_prdata, apb_pslverr})) fail($sformatf("unknown APB completion for %h", address));
      problem = model.apb_finish(cycle, error, read_data);
      if (problem != "") fail($sformatf("APB %s %h: %s", write ? "write" : "read", address, problem));
@@ -124,14 +142,14 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
    endtask
  
    task automatic write_reg(bit [11:0] address, bit [31:0] data);
-@@ -772,6 +848,133 @@
+@@ -772,6 +864,139 @@
      apb_access(12'h000, 1'b0, 0, read_data, error);
    endtask
  
 +  // Shortest APB reset, aimed so that the slave's logic sees it first at apb_clk edge `hold` of an
 +  // access, edge 1 ending the setup phase. The slave's reset lags apb_rst_n by APB_RESET_DELAY
 +  // edges, so for the early phases apb_rst_n falls before the setup phase. A dropped access must
-+  // never see pready. A phase of two frames can be given for window accesses, which wait for the
++  // never see pready. A phase within the frame can be given for window accesses, which wait for the
 +  // weight engine. A read of a known window point follows in the first cycle after the reset.
 +  task automatic apb_reset_at(bit [11:0] address, bit write, bit [31:0] data, int hold, int phase,
 +                              bit dropped, bit [11:0] known_point);
@@ -187,14 +205,17 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
 +  endtask
 +
 +  // The weight engine reads the window memory in a burst in every frame, and a window access waits
-+  // for a free slot. Window accesses from idle over the apb_clk phases of two frames find the slowest.
++  // for a free slot. Window accesses from idle in each phase that a setup phase can take within the
++  // frame find the slowest: 5 phases at 10 clk cycles an apb_clk cycle, all 25 at 11.
 +  task automatic slowest_window_phase(bit [11:0] point, bit write, output int phase, output int slowest);
 +    int origin;
++    int k;
 +    slowest = 0;
 +    phase = -1;
 +    @(negedge apb_clk);
 +    origin = int'(cycle % PHASE_CYCLES);
-+    for (int k = 0; k < PHASE_CYCLES / apb_ratio; k++) begin
++    k = 0;
++    do begin
 +      repeat (2) @(negedge apb_clk);
 +      while (cycle % PHASE_CYCLES != (origin + k * apb_ratio) % PHASE_CYCLES) @(negedge apb_clk);
 +      apb_last_edge = $realtime;
@@ -204,13 +225,16 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
 +        slowest = access_cycles;
 +        phase = (origin + k * apb_ratio) % PHASE_CYCLES;
 +      end
-+    end
++      k++;
++    end while ((k * apb_ratio) % PHASE_CYCLES != 0);
 +  endtask
 +
-+  // Core reset whose first cycle is cycle `step` of an access from idle, counted from its setup
-+  // phase. The request reaches the decode step in cycle 8, so steps 7 to 11 meet it before the
-+  // start, in decode, execute and collect, and with the acknowledge. A window access asks for the
-+  // memory in cycle 10, and with the engine idle reads it in 11, merges in 12 and writes in 13.
++  // Core reset whose first cycle begins at clk rising edge `step` after the apb_clk edge that ends
++  // the setup phase of an access from idle. Steps are counted from that edge because the phase of
++  // the two clocks drifts at 11 clk cycles an apb_clk cycle. The request crosses at edges 1 and 2
++  // and is decoded from edge 3, so steps 2 to 6 meet it before the start, in decode, execute and
++  // collect, and with the acknowledge. A window access asks for the memory at edge 5, and with the
++  // engine idle reads it at 6, merges at 7 and writes at 8.
 +  // The access gets pslverr, read data 0 and no effect, or its own answer and effect, and a read
 +  // in the first apb_clk cycle after the reset shows which. `length` is the number of clk rising
 +  // edges at which rst_n is low.
@@ -223,7 +247,7 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
 +      apb_access(address, write, data, read_data, error);
 +      begin
 +        wait (apb_psel === 1'b1);
-+        core_reset(cycle + step - CORE_RESET_DELAY, length);
++        core_reset(cycle_after($realtime + APB_PERIOD_NS / 2.0, step) - CORE_RESET_DELAY, length);
 +      end
 +    join
 +    if (error != refused) begin
@@ -258,38 +282,107 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
    // TESTS
    longint line_one;
  
-@@ -1077,10 +1280,41 @@
+@@ -956,8 +1181,15 @@
+     write_reg(12'h014, profile_half_min);
+   endtask
+ 
++  localparam int OFFSET_FRAMES = 48;
++  localparam int OFFSET_SIGNAL = 24;      // beam sums with signal on a line of the offset sweep
++  localparam int STEER_FRAMES  = 252;
++  localparam int STEER_SIGNAL  = 400;     // beam sums with signal on a steering line
++
+   task automatic test_commit();
+     longint start;
++    int signal;
++    int fewest;
+     profile_short(32, 4, 0);
+     configure();
+     start = cycle + 40;
+@@ -974,6 +1206,52 @@
+     wait_until(start + 25 * 530);
+     write_reg(12'h008, 1);
+     wait_until(start + 25 * 750);
++
++    // Every frame offset with a commit. Each line gets a common delay other than the line
++    // before, so a commit that is lost at one offset leaves the old delay in every beam.
++    fewest = 4 * OFFSET_FRAMES;
++    for (int offset = 0; offset <= OFFSET_MAX; offset++) begin
++      profile_offset = offset;
++      profile_delay = (offset % 2 == 0) ? 26 : 30;
++      write_reg(12'h010, profile_delay);
++      write_reg(12'h000, (profile_offset << 8) | profile_head);
++      write_reg(12'h008, 1);
++      signal = model.beams_signal;
++      start = cycle + 40;
++      plan_line(start);
++      wait_until(start + 25 * OFFSET_FRAMES);
++      signal = model.beams_signal - signal;
++      if (signal < fewest) fewest = signal;
++      if (signal < OFFSET_SIGNAL) fail($sformatf("only %0d beam sums with signal on the line at offset %0d", signal, offset));
++    end
++    $display("NOTE offset sweep: at least %0d beam sums with signal on each line", fewest);
++
++    // Every steering bit in both states: random steering S of 0 to 900 on one line, then its
++    // complement -S - 1 on the next. Focus starts are 0 and D0 is 116, so both delays stay
++    // inside the delay window, and each line runs until its longest delay has signal.
++    profile_delay = 116;
++    for (int c = 0; c < CHANNELS; c++) begin
++      profile_focus[c] = 0;
++      for (int b = 0; b < BEAMS; b++) profile_steer[b][c] = random.below(901);
++    end
++    for (int c = 0; c < CHANNELS; c++) write_reg(12'(12'h100 + 4 * c), profile_focus[c]);
++    write_reg(12'h010, profile_delay);
++    for (int pass = 0; pass < 2; pass++) begin
++      for (int b = 0; b < BEAMS; b++) begin
++        for (int c = 0; c < CHANNELS; c++) write_reg(12'(12'h200 + 4 * (CHANNELS * b + c)), profile_steer[b][c]);
++      end
++      write_reg(12'h008, 1);
++      signal = model.beams_signal;
++      start = cycle + 40;
++      plan_line(start);
++      wait_until(start + 25 * STEER_FRAMES);
++      signal = model.beams_signal - signal;
++      $display("NOTE steering line %0d: %0d beam sums with signal", pass, signal);
++      if (signal < STEER_SIGNAL) fail($sformatf("only %0d beam sums with signal on steering line %0d", signal, pass));
++      for (int b = 0; b < BEAMS; b++) begin
++        for (int c = 0; c < CHANNELS; c++) profile_steer[b][c] = -1 - profile_steer[b][c];
++      end
++    end
+   endtask
+ 
+   task automatic test_core_reset();
+@@ -1077,10 +1355,41 @@
      check_status(STATUS_UNDERRUN, 1);
      next_unmarked = -1;
      if (offered_after_reset != 3) fail($sformatf("a beat was offered in the first cycle after %0d of 3 core resets", offered_after_reset));
 +
 +    // access steps met by a core reset
 +    foreach (generators[k]) generators[k].stop = cycle;
-+    core_reset_access(12'h11C, 1'b1, 32'h0000_0111, 7, 1'b1, 60);
-+    core_reset_access(12'h11C, 1'b1, 32'h0000_0222, 8, 1'b1, 60);
-+    core_reset_access(12'h11C, 1'b1, 32'h0000_0333, 9, 1'b0, 60);
-+    core_reset_access(12'h11C, 1'b1, 32'h0000_0444, 10, 1'b0, 60);
-+    core_reset_access(12'h11C, 1'b1, 32'h0000_0555, 11, 1'b0, 60);
-+    core_reset_access(12'h11C, 1'b1, 32'h0000_0666, 20, 1'b0, 60);
-+    core_reset_access(12'h11C, 1'b0, 0, 8, 1'b1, 60);
-+    core_reset_access(12'h11C, 1'b0, 0, 9, 1'b0, 60);
-+    core_reset_access(12'h8A4, 1'b1, 32'h0000_0999, 9, 1'b1, 60);
-+    core_reset_access(12'h8A4, 1'b1, 32'h0000_0AAA, 10, 1'b1, 60);
-+    core_reset_access(12'h8A4, 1'b1, 32'h0000_0BBB, 12, 1'b1, 60);
-+    core_reset_access(12'h8A4, 1'b1, 32'h0000_0CCC, 13, 1'b0, 60);
-+    core_reset_access(12'h8A4, 1'b1, 32'h0000_0DDD, 14, 1'b0, 60);
-+    core_reset_access(12'h8A4, 1'b0, 0, 11, 1'b1, 60);
-+    core_reset_access(12'h8A4, 1'b0, 0, 12, 1'b0, 60);
-+    core_reset_access(12'h8A4, 1'b0, 0, 13, 1'b0, 60);
++    core_reset_access(12'h11C, 1'b1, 32'h0000_0111, 2, 1'b1, 60);
++    core_reset_access(12'h11C, 1'b1, 32'h0000_0222, 3, 1'b1, 60);
++    core_reset_access(12'h11C, 1'b1, 32'h0000_0333, 4, 1'b0, 60);
++    core_reset_access(12'h11C, 1'b1, 32'h0000_0444, 5, 1'b0, 60);
++    core_reset_access(12'h11C, 1'b1, 32'h0000_0555, 6, 1'b0, 60);
++    core_reset_access(12'h11C, 1'b1, 32'h0000_0666, 15, 1'b0, 60);
++    core_reset_access(12'h11C, 1'b0, 0, 3, 1'b1, 60);
++    core_reset_access(12'h11C, 1'b0, 0, 4, 1'b0, 60);
++    core_reset_access(12'h8A4, 1'b1, 32'h0000_0999, 4, 1'b1, 60);
++    core_reset_access(12'h8A4, 1'b1, 32'h0000_0AAA, 5, 1'b1, 60);
++    core_reset_access(12'h8A4, 1'b1, 32'h0000_0BBB, 7, 1'b1, 60);
++    core_reset_access(12'h8A4, 1'b1, 32'h0000_0CCC, 8, 1'b0, 60);
++    core_reset_access(12'h8A4, 1'b1, 32'h0000_0DDD, 9, 1'b0, 60);
++    core_reset_access(12'h8A4, 1'b0, 0, 6, 1'b1, 60);
++    core_reset_access(12'h8A4, 1'b0, 0, 7, 1'b0, 60);
++    core_reset_access(12'h8A4, 1'b0, 0, 8, 1'b0, 60);
 +
 +    // A core reset with rst_n low at only one or two clk edges holds the logic in reset for as many
 +    // cycles. An access that it meets in its decode step, or a window access in its execute step or
 +    // window wait, runs again from its start and must complete with its own answer.
 +    for (int length = 1; length <= 2; length++) begin
-+      core_reset_access(12'h11C, 1'b1, 32'h0000_0100 + length, 8, 1'b0, length);
-+      core_reset_access(12'h8A4, 1'b1, 32'h0000_0E00 + length, 9, 1'b0, length);
-+      core_reset_access(12'h8A4, 1'b0, 0, 10, 1'b0, length);
-+      core_reset_access(12'h8A4, 1'b0, 0, 11, 1'b0, length);
++      core_reset_access(12'h11C, 1'b1, 32'h0000_0100 + length, 3, 1'b0, length);
++      core_reset_access(12'h8A4, 1'b1, 32'h0000_0E00 + length, 4, 1'b0, length);
++      core_reset_access(12'h8A4, 1'b0, 0, 5, 1'b0, length);
++      core_reset_access(12'h8A4, 1'b0, 0, 6, 1'b0, length);
 +    end
    endtask
  
@@ -300,7 +393,7 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
      profile_short(32, 2, 0);
      configure();
      start = cycle + 40;
-@@ -1092,6 +1326,20 @@
+@@ -1092,6 +1401,20 @@
      check_reg(12'h324);
      apb_reset_during_access(12'h004, 32'h0000_0007);
      check_reg(12'h004);
@@ -321,7 +414,7 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
      wait_until(start + 25 * 600);
    endtask
  
-@@ -1235,9 +1483,43 @@
+@@ -1235,9 +1558,43 @@
        if (random.below(2) == 1) write_reg(point, random.next());
        else check_reg(point);
      end
@@ -365,7 +458,7 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
    endtask
  
    // RUN
-@@ -1297,18 +1579,31 @@
+@@ -1297,18 +1654,33 @@
      end
      apb_abort = 1'b0;
      apb_last_edge = -1.0;
@@ -383,6 +476,8 @@ figures, and checks of the bench's own resets. Apply with patch -p1 to a copy.
      random = new(seed);
      model = new(int'(10.0 / period_ns + 0.5));
 +    apb_ratio = $rtoi(APB_PERIOD_NS / period_ns + 0.5);
++    // The power-up rule counts apb_clk cycles, so the core's release follows the period.
++    reset_high = $rtoi($ceil(POWER_UP_CYCLES * APB_PERIOD_NS / period_ns));
      model.reset_assert(-1);
      apb_idle();
  
