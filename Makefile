@@ -165,13 +165,13 @@ VIEW_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.gds .lef .v _ss.lib _tt.lib _ff.lib _slow.spef _fast.spef \
   _func.sdc _shift.sdc)
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_FILES) $(STAGE_INPUTS) flow/views.tcl constraints/func.sdc
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_FILES) $(STAGE_INPUTS) flow/views.tcl constraints/func.sdc $(SDC_FILE)
 	@mkdir -p $(@D)
 	$(VIEW_ENV) VIEW=$* $(ROUTER_RUN) flow/views.tcl > $(PNR_DIR)/logs/8_views_$*.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/8_views_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc &: \
-    $(FINAL_FILES) $(STAGE_INPUTS) flow/views.tcl constraints/func.sdc
+    $(FINAL_FILES) $(STAGE_INPUTS) flow/views.tcl constraints/func.sdc $(SDC_FILE)
 	@mkdir -p $(@D)
 	$(VIEW_ENV) VIEW=abstract $(ROUTER_RUN) flow/views.tcl > $(PNR_DIR)/logs/8_views_abstract.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/8_views_abstract.log; exit 1; }

@@ -36,22 +36,18 @@ if {$view eq "shift"} {
 
 # LIBERTY
 # The driving cell of the clock port would be counted into every arc of the
-# model, so the views are timed from a copy of the constraints without it.
-proc read_without_drivers {sdc copy} {
-  set source [open $sdc]
-  set target [open $copy w]
-  foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* [string trim $line]]} {
-      puts $target $line
-    }
-  }
-  close $source
-  close $target
-  read_sdc $copy
+# model, so the views are timed with set_driving_cell turned off while the
+# constraints are read, which also covers a file that they source.
+proc read_without_drivers {sdc} {
+  rename set_driving_cell views_set_driving_cell
+  proc set_driving_cell {args} {}
+  read_sdc $sdc
+  rename set_driving_cell {}
+  rename views_set_driving_cell set_driving_cell
 }
 
 if {$view ne "abstract"} {
-  read_without_drivers $::env(SDC_FILE) $results/8_views_${view}.sdc
+  read_without_drivers $::env(SDC_FILE)
   source $platform_dir/setRC.tcl
   read_spef [expr {$corner eq "fast" ? "$results/7_final_fast.spef" : "$results/7_final_slow.spef"}]
   write_timing_model -library_name ${design}_$view -cell_name $design $handoff/${design}_$view.lib
