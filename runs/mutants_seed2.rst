@@ -238,15 +238,42 @@ A last run, ``mut_design_coverage_after`` (``--only design,coverage``),
 passed with the new patch: ``design`` 14 of 14 items, and coverage of 891 of
 891 lines and 303 of 303 branches.
 
+With the patch as committed
+--------------------------
+
+The committed ``bench.patch`` (bfe7a1e) joins these tests with the changes
+that let the bench run at the 1.1 GHz grade's period (power-up release,
+core-reset steps and window phases counted from the period). On that patch
+we ran the seed-2 draw again (``mut_seed2_final``, ``-j 3``) and the bench,
+coverage, netlist runs and default draw of release 1.1 (``hs_bench_merge``,
+``--only bench,coverage,mutants,gatesim``, ``-j 5``):
+
+.. code-block:: text
+
+   mut_seed2_final
+   PASS  mutants      2 of 2 items passed, 537 s
+           note: survivor 2 (all): rtl/rbf_focus.sv:55: '!channel[BANK_CHANNELS-1]' stuck at 1 ...
+           note: survivor 4 (all): rtl/rbf_regs.sv:90: '!collect_step' stuck at 1, in the logic of u_regs.steps_idle
+           note: survivor 15 (all): rtl/rbf_aperture.sv:369: u_aperture.select_high[7] stuck at 1 ...
+   all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 1 set aside)
+
+   hs_bench_merge
+   PASS  bench        16 of 16 items passed, 258 s
+   PASS  coverage     3 of 3 items passed, 393 s
+   PASS  gatesim      24 of 24 items passed, 991 s
+   PASS  mutants      2 of 2 items passed, 1060 s
+   figures: bench_beam_sums_per_sample=4 bench_psum_latency_cycles=2 bench_register_access_cycles=6
+            bench_register_first_access_cycles=5 bench_window_access_min_cycles=5 bench_window_access_max_cycles=8
+
+The same three survivors remain, each with its argument above.
+
 What was not run
 ----------------
 
-- The bench on the synthesized and the final netlist (``gatesim``). The new
-  part of the ``commit`` run has run on the RTL and on the mutated netlist of
-  the mutant check only.
 - The base configuration ``signoff/siamang_rbf.toml``, whose frozen
   testbench the change does not touch.
-- Draws other than the default and seed 2, and the bench at the 1.1 GHz
-  grade's period.
+- Draws other than the default and seed 2. The bench at the 1.1 GHz grade's
+  period ran in the grade's sign-off (``grade_signoff.rst``).
 - The survivors 2 and 15 rest on the arguments above, not on a proof that the
   sign-off completed.

@@ -14,6 +14,25 @@ siamang_rbf,setup_slack_ns,0.048938
 siamang_rbf,synth_cells,50274
 siamang_rbf,timed_endpoints,68888
 siamang_rbf,wire_length_um,357765
+siamang_rbf_1100mhz,bench_beam_sums_per_sample,4
+siamang_rbf_1100mhz,bench_psum_latency_cycles,2
+siamang_rbf_1100mhz,bench_register_access_cycles,6
+siamang_rbf_1100mhz,bench_register_first_access_cycles,5
+siamang_rbf_1100mhz,bench_window_access_max_cycles,7
+siamang_rbf_1100mhz,bench_window_access_min_cycles,5
+siamang_rbf_1100mhz,cell_area_um2,9765.64
+siamang_rbf_1100mhz,core_area_um2,39237.7
+siamang_rbf_1100mhz,die_area_um2,40464.7
+siamang_rbf_1100mhz,excepted_endpoints,494
+siamang_rbf_1100mhz,exceptions,10
+siamang_rbf_1100mhz,hold_slack_ns,0.005554
+siamang_rbf_1100mhz,max_delays_ns,1.909
+siamang_rbf_1100mhz,period_ns,0.909
+siamang_rbf_1100mhz,power_mw,59.9566
+siamang_rbf_1100mhz,setup_slack_ns,0.026647
+siamang_rbf_1100mhz,synth_cells,50560
+siamang_rbf_1100mhz,timed_endpoints,68888
+siamang_rbf_1100mhz,wire_length_um,353057
 siamang_rbf_handshake,bench_beam_sums_per_sample,4
 siamang_rbf_handshake,bench_psum_latency_cycles,2
 siamang_rbf_handshake,bench_register_access_cycles,6
