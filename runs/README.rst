@@ -6,7 +6,10 @@ SS and FF respectively, in ps. Rows before the clock tree use ideal clocks.
 The records beside this table give the report lines, the diagnosis and the
 fix. ``siamang_rbf_layout.png`` is made from the final picture of the flow by
 ``make runs/siamang_rbf_layout.png``, since release 1.1 with
-``PNR_DIR=build/pnr_handshake`` (the layout of the change).
+``PNR_DIR=build/pnr_handshake`` (the layout of the change), and
+``siamang_rbf_1100mhz_layout.png`` by ``make
+runs/siamang_rbf_1100mhz_layout.png`` from the grade's. The second mutant
+draw, which is not a layout run, is recorded in ``mutants_seed2.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +161,32 @@ fix. ``siamang_rbf_layout.png`` is made from the final picture of the flow by
      - 0
      - 0
      - 9,741 um2 of cells, 55,285 placed cells
+   * - `grade_try1 <grade_trial.rst>`_
+     - release 1.1 source, flow of 06daac2
+     - 1.1 GHz grade, full flow; sign-off stopped after the pins (frozen)
+       and the bench at the grade's period failed
+     - +52.5
+     - 0
+     - +7.6
+     - 0
+     - not run
+     - 55,628 placed cells, 1,264 hold buffers
+   * - `grade_try2 <grade_trial.rst>`_
+     - release 1.1 source, flow of bffbb77
+     - grade with release 1.0's pins, full sign-off; all passed but the
+       checks that run the bench (failed at the grade's period)
+     - +26.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 9,765.6 um2 of cells, 54,942 placed cells
+   * - `grade_signoff <grade_signoff.rst>`_
+     - layout of bffbb77, testbench patch of bfe7a1e
+     - grade, full sign-off with ``--record``, SIGNOFF PASS
+     - +26.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 9,765.6 um2 of cells, 54,942 placed cells, wire 353,057 um

@@ -239,7 +239,7 @@ passed with the new patch: ``design`` 14 of 14 items, and coverage of 891 of
 891 lines and 303 of 303 branches.
 
 With the patch as committed
---------------------------
+---------------------------
 
 The committed ``bench.patch`` (bfe7a1e) joins these tests with the changes
 that let the bench run at the 1.1 GHz grade's period (power-up release,

@@ -122,13 +122,14 @@ check-power-parts-cases:
 # the power table.
 WORST_PATHS_RUN ?= $(SIGNOFF_OUT)
 POWER_PARTS_RUNS ?= $(SIGNOFF_OUT) $(HS_SIGNOFF_OUT)
+POWER_PARTS_LIMITS ?=
 
 .PHONY: worst-paths power-parts
 worst-paths:
 	@$(PYTHON) scripts/worst_paths.py $(WORST_PATHS_RUN)
 
 power-parts:
-	@$(PYTHON) scripts/power_parts.py $(POWER_PARTS_RUNS)
+	@$(PYTHON) scripts/power_parts.py $(POWER_PARTS_RUNS) $(addprefix --limits ,$(POWER_PARTS_LIMITS))
 
 # HOLD BUFFER REPORT
 # Not a check: counts the hold buffers of a database by path class.

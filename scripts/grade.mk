@@ -37,3 +37,7 @@ grade-finish: grade-source
 
 grade-handoff: grade-finish
 	@$(GRADE_MAKE) handoff
+
+# RUN RECORD PICTURE
+runs/siamang_rbf_$(GRADE)_layout.png: $(GRADE_PNR)/7_final.png
+	convert $< -resize 600x -colors 128 $@

@@ -103,12 +103,17 @@ ROWS = [
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", type=Path, help="sign-off run folders, one column each")
-    parser.add_argument("--limits", type=Path, default=Path("signoff/siamang_rbf.limits.toml"))
+    parser.add_argument("--limits", type=Path, action="append",
+                        help="limits with the stated SRAM power, once for all runs or once for each")
     arguments = parser.parse_args()
+    limits = arguments.limits or [Path("signoff/siamang_rbf.limits.toml")]
+    if len(limits) == 1:
+        limits = limits * len(arguments.runs)
+    if len(limits) != len(arguments.runs):
+        parser.error(f"{len(arguments.runs)} runs and {len(limits)} limits files")
 
     try:
-        stated = read_stated(arguments.limits)
-        columns = [read_run(run, stated) for run in arguments.runs]
+        columns = [read_run(run, read_stated(path)) for run, path in zip(arguments.runs, limits)]
     except PowerError as error:
         print(f"power parts: {error}", file=sys.stderr)
         return 1
