@@ -343,10 +343,13 @@ ci-bench: handshake-source
 ci-early: $(PNR_DIR)/4_place.def
 	signoff run -j $(CI_CORES) signoff/$(DESIGN_NAME).toml --early $< --out build/signoff_ci_early
 
-# The grade's lock, its flow through placement with the flow checks and the
-# proof of the placed netlist, and its early sign-off on the placed DEF.
+# The grade's lock and design checks, its flow through placement with the
+# flow checks and the proof of the placed netlist, and its early sign-off on
+# the placed DEF. The lock runs with the design checks, since a run whose
+# only check has no locked files beside the checkout to compare judges
+# nothing and fails.
 ci-grade: grade-place
-	signoff run -j 2 $(GRADE_CONFIG) --only lock --out build/signoff_ci_grade_lock
+	signoff run -j 2 $(GRADE_CONFIG) --only lock,design --out build/signoff_ci_grade_design
 	$(GRADE_MAKE) check-flow
 	$(GRADE_MAKE) equiv NETLIST=$(GRADE_PNR)/4_place.v EQUIV_DIR=build/eqcheck_$(GRADE)
 	signoff run -j $(CI_CORES) $(GRADE_CONFIG) --early $(GRADE_PNR)/4_place.def --out build/signoff_ci_grade_early

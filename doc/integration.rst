@@ -505,8 +505,8 @@ stands. For the chip it changes:
   netlist, parasitics, Liberty views, SDC and GDS are its own, and so are the
   figures that depend on the layout (reference pins and their arrivals,
   insertion delays, port slacks and the cascade link). `Figures of the
-  present layout`_ gives those of release 1.1. A chip at 1.1 GHz takes the
-  grade's views for all four slices.
+  present layout`_ gives them for release 1.1 and the grade. A chip at
+  1.1 GHz takes the grade's views for all four slices.
 - Clock. ``clk`` runs at 1.1 GHz (0.909 ns) and the transmit is locked to a
   44 MHz sample clock, with line starts still a whole number of 25-cycle
   frames apart. ``apb_clk`` stays at 100 MHz, asynchronous, 11 ``clk``
@@ -575,84 +575,112 @@ These figures change with every layout. The rows marked read-back come from
 the read-back of the hand-off views (``scripts/handoff.mk``, target
 ``handoff-readback``, which writes ``build/handoff_readback/summary.txt``),
 here of the release 1.1 views, whose netlist has the sha256 prefix
-99c43338a0c9. The release 1.0 views (prefix 037e2dd57bf4) read back within
-5 ps of these on every row, except the setup slack of ``apb_psel``
-(+5621.3 ps). Slacks
-and times are in ps, SS at the slow corner with the slow SPEF and FF at the
-fast corner with the fast SPEF.
+99c43338a0c9, and of the 1.1 GHz grade's views, whose netlist has the prefix
+8e02cb9c5fe1. The release 1.0 views (prefix 037e2dd57bf4) read back within
+5 ps of release 1.1 on every row, except the setup slack of ``apb_psel``
+(+5621.3 ps). The sign-off rows come from each layout's own sign-off run.
+Slacks and times are in ps, SS at the slow corner with the slow SPEF and FF
+at the fast corner with the fast SPEF.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.1
+     - 1.1 GHz grade
      - From
    * - Worst setup slack, functional mode, SS
      - +43.1
+     - +21.1
      - read-back, timing ``func``
    * - Worst hold slack, functional mode, FF
      - +9.9
+     - +4.6
      - read-back, timing ``func``
    * - ``clk`` insertion, every sink including the SRAMs
      - 160.1 to 257.9 at SS, 93.6 to 153.8 at FF
+     - 117.0 to 274.9 at SS, 76.3 to 167.4 at FF
      - read-back, timing ``func``
    * - ``apb_clk`` insertion
      - 48.0 to 59.3 at SS, 28.0 to 34.0 at FF
+     - 50.6 to 62.1 at SS, 30.0 to 36.3 at FF
      - read-back, timing ``func``
    * - Clock tree path in the Liberty views, ``clk``
      - 141.3 to 217.5 (SS), 107.3 to 165.1 (TT), 88.4 to 136.1 (FF)
+     - 114.6 to 251.3 (SS), 89.9 to 188.6 (TT), 76.2 to 154.6 (FF)
      - read-back, Liberty
    * - Clock tree path in the Liberty views, ``apb_clk``
      - 41.2 to 45.3 (SS), 30.9 to 33.7 (TT), 25.0 to 27.2 (FF)
+     - 42.6 to 46.8 (SS), 32.4 to 35.3 (TT), 26.6 to 29.0 (FF)
      - read-back, Liberty
    * - ``clk`` reference pin and its arrival
      - ``u_regs.g_steer[114].word[0]$_DFF_P_/CLK``, 200.0 to 237.3 at SS,
        116.6 to 136.8 at FF
+     - ``g_lane[2].u_lane.bank_samples[0]$_DFF_P_/CLK``, 211.1 to 252.5 at
+       SS, 130.0 to 153.4 at FF
      - read-back, timing ``func``
    * - ``apb_clk`` reference pin and its arrival
      - ``apb_rst$_DFF_P_/CLK``, 48.6 to 58.7 at SS, 28.5 to 33.7 at FF
+     - ``u_apb.apb_prdata[10]$_DFFE_PP_/CLK``, 50.9 to 61.5 at SS, 30.3 to
+       35.9 at FF
      - read-back, timing ``func``
    * - ``psum_in_*`` slack, setup at SS and hold at FF
      - +230.0 and +17.0 (``psum_in_data``)
+     - +179.4 and +8.5 (``psum_in_data``)
      - read-back, port groups
    * - ``psum_out_*`` slack, setup at SS and hold at FF
      - +236.8 (``psum_out_data``) and +56.0 (``psum_out_beam``)
+     - +189.3 and +49.9 (``psum_out_data``)
      - read-back, port groups
-   * - Cascade link, ``S_out + S_in - 170`` at SS and ``H_out + H_in`` at FF
+   * - Cascade link, ``S_out + S_in - 170`` at SS (``S_out + S_in - 79`` in
+       the grade) and ``H_out + H_in`` at FF
      - 296.8 and 73.0
-     - from the two rows above
+     - 289.7 and 58.4
+     - from the two rows above, in each column
    * - Stream ingress slack
      - +99.9 setup (``s_axis_tdest``), +13.4 hold (``s_axis_tdata``)
+     - +39.8 setup (``s_axis_tdest``), +17.6 hold (``s_axis_tdata``)
      - read-back, port groups
    * - ``s_axis_tready`` slack
      - +288.0 setup, +61.2 hold
+     - +197.7 setup, +65.2 hold
      - read-back, port groups
    * - ``line_start`` slack
      - +175.0 setup, +22.9 hold
+     - +100.5 setup, +19.0 hold
      - read-back, port groups
    * - APB slack
      - +5526.2 setup (``apb_psel``), +12.6 hold (``apb_pwdata``)
+     - +5607.8 setup (``apb_psel``), +12.8 hold (``apb_paddr``)
      - read-back, port groups
    * - ``scan_in`` and ``scan_out`` slack, functional mode
      - +147.6 and +161.8 setup, +15.3 and +64.9 hold
+     - +51.1 and +131.4 setup, +4.6 and +48.2 hold
      - read-back, port groups
    * - Shift mode, worst setup at SS and hold at FF
      - +924.7 and +9.9
+     - +898.6 and +4.6
      - read-back, timing ``shift``
    * - Scan chains
      - 32 chains; 0 to 8 of 524 flops, true; 9 to 31 of 523, inverting;
        chain 0 holds the 70 ``apb_clk`` flops and the lockup latch
+     - the same as release 1.1
      - ``scripts/scan_chains.py`` on the hand-off netlist, and
-       ``build/pnr/reports/5_cts_scan_chains.txt``
+       ``build/pnr/reports/5_cts_scan_chains.txt`` (``build/pnr_1100mhz`` for
+       the grade)
    * - Sign-off setup and hold slack
      - +49.0 at SS, +9.0 at FF
-     - ``runs/signoff.csv``, run ``handshake_signoff``
+     - +26.6 at SS, +5.6 at FF
+     - ``runs/signoff.csv``, runs ``handshake_signoff`` and ``grade_signoff``
    * - Power
      - 54.5 mW, an estimate
-     - ``runs/signoff.csv``, run ``handshake_signoff``
+     - 60.0 mW, an estimate
+     - ``runs/signoff.csv``, runs ``handshake_signoff`` and ``grade_signoff``
    * - Static IR drop
      - 1.85% (13.0 mV), an estimate
-     - run ``handshake_signoff``
+     - 2.03% (14.2 mV), an estimate
+     - runs ``handshake_signoff`` and ``grade_signoff``
    * - Shift mode in the sign-off
      - setup +924.8, hold +9.0 at FF
-     - run ``handshake_signoff``
+     - setup +901.1, hold +5.6 at FF
+     - runs ``handshake_signoff`` and ``grade_signoff``
