@@ -6,7 +6,7 @@ SHIFT_SDC_FILE ?= constraints/shift.sdc
 PNR_DIR ?= build/pnr
 REPORTS_DIR = $(PNR_DIR)/reports
 PYTHON ?= python3
-SIGNOFF_CORES ?= 5
+SIGNOFF_CORES ?= 7
 
 -include tools/synthesis.mk
 include tools/layout.mk
@@ -256,19 +256,19 @@ check-release-pins: $(PNR_DIR)/1_floorplan.odb
 check-release-pins-cases:
 	$(call expect_failure,grep -v '^#' tests/cases/release_pins_moved.txt | diff - $(REPORTS_DIR)/1_floorplan_pins.txt,release_pins,^[<>] apb_clk)
 
-# The three sign-off runs go side by side, each on SIGNOFF_CORES cores, and
-# print their lines once all have ended.
+# Releases 1.0 and 1.1 are signed off side by side, each on SIGNOFF_CORES
+# cores, and the grade after them on twice as many: three runs at once took
+# more than the machine's 47 GB, and the kernel stopped one.
 signoff: synth finish handoff handshake grade-place grade
 	@mkdir -p build/signoff && rm -f $(FAILED_LIST) && touch $(FAILED_LIST)
 	@signoff run -j $(SIGNOFF_CORES) signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) > build/signoff/base.log 2>&1 & \
 	  base=$$!; \
 	  signoff run -j $(SIGNOFF_CORES) $(HS_CONFIG) --out $(HS_SIGNOFF_OUT) > build/signoff/handshake.log 2>&1 & \
 	  handshake=$$!; \
-	  signoff run -j $(SIGNOFF_CORES) $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) > build/signoff/grade.log 2>&1 & \
-	  grade=$$!; \
 	  wait $$base || echo "signoff run signoff/$(DESIGN_NAME).toml" >> $(FAILED_LIST); \
 	  wait $$handshake || echo "signoff run $(HS_CONFIG)" >> $(FAILED_LIST); \
-	  wait $$grade || echo "signoff run $(GRADE_CONFIG)" >> $(FAILED_LIST); \
+	  signoff run -j $$(( 2 * $(SIGNOFF_CORES) )) $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) > build/signoff/grade.log 2>&1 \
+	    || echo "signoff run $(GRADE_CONFIG)" >> $(FAILED_LIST); \
 	  cat build/signoff/base.log build/signoff/handshake.log build/signoff/grade.log
 	@for check in check-release-defs check-release-defs-cases check-release-pins check-release-pins-cases $(OWN_CHECKS) handoff-readback handoff-readback-cases \
 	    check-equivalence check-equivalence-cases; do \
