@@ -351,7 +351,7 @@ ci-early: $(PNR_DIR)/4_place.def
 ci-grade: grade-place
 	signoff run -j 2 $(GRADE_CONFIG) --only lock,design --out build/signoff_ci_grade_design
 	$(GRADE_MAKE) check-flow
-	$(GRADE_MAKE) equiv NETLIST=$(GRADE_PNR)/4_place.v EQUIV_DIR=build/eqcheck_$(GRADE)
+	$(GRADE_MAKE) equiv NETLIST=$(GRADE_PNR)/4_place.v EQUIV_DIR=build/equiv_$(GRADE)
 	signoff run -j $(CI_CORES) $(GRADE_CONFIG) --early $(GRADE_PNR)/4_place.def --out build/signoff_ci_grade_early
 
 # RUN RECORD PICTURE
