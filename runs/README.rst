@@ -190,3 +190,13 @@ draw, which is not a layout run, is recorded in ``mutants_seed2.rst``.
      - 0
      - 0
      - 9,765.6 um2 of cells, 54,942 placed cells, wire 353,057 um
+   * - `release_1_2 <release_1_2.rst>`_
+     - d24e1e9
+     - clean checkout, three configurations (release 1.0 signed off again
+       alone after a memory stop), release bars on the grade, SIGNOFF PASS
+     - +26.6 (grade)
+     - 0
+     - +5.6 (grade)
+     - 0
+     - 0
+     - 9,765.6 um2 of cells, 54,942 placed cells (grade)
