@@ -138,6 +138,9 @@ the flow checks, the proof of its placed netlist and its early sign-off:
    SIGNOFF PARTIAL siamang_rbf_1100mhz (not signed off): 4 passed; not applicable: lock; ...   (early, placed DEF)
    rc=0   real 13m9.946s
 
+After the release record, ``.ci/run`` passed again on clean clones with the
+machine otherwise idle: in 622 s on dc35d81 and in 577 s on a8787bf.
+
 A first CI run on the release commit failed in the grade's part: a run of
 ``--only lock`` with no locked files beside the clone judges nothing, and
 ``signoff`` fails such a run. CI now runs the grade's lock with its
