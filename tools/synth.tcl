@@ -46,6 +46,12 @@ read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
 # The clock gates are instances of the kit's cell, and one that is always enabled would otherwise go.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# CLOCK GATING
+# The low-power derivative turns load enables of eight bits or more into gates of the kit's ICG cell.
+if {[info exists env(SYNTH_CLOCK_GATING)] && $env(SYNTH_CLOCK_GATING)} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+}
+
 # SYNTHESIS
 # Synthesis times paths 5% longer than the constraints' derate, to leave room for what placement and the clock tree
 # add. On this design the margin cost no area.

@@ -6,6 +6,7 @@ SYNTH_DIR ?= build/syn
 SYNTH_NETLIST := $(SYNTH_DIR)/siamang_rbf.v
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_SDC := constraints/func.sdc
+SYNTH_CLOCK_GATING ?= 0
 SYNTH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_LIBS := $(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2*.lib*) \
@@ -21,12 +22,12 @@ synth: $(SYNTH_NETLIST)
 # changes, so a touched file or an edit of the bench's part of design.json does not start a new synthesis.
 $(SYNTH_STAMP): synth-inputs
 	@mkdir -p $(@D)
-	@{ $(GATESYN) --version; sha256sum $(SYNTH_INPUTS); } > $@.new
+	@{ $(GATESYN) --version; sha256sum $(SYNTH_INPUTS); $(if $(filter 1,$(SYNTH_CLOCK_GATING)),echo clock gating;) } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@rm -f $@
-	$(GATESYN) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) $(GATESYN) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/vt_mix.txt
