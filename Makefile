@@ -13,10 +13,11 @@ include tools/layout.mk
 
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 FLOORPLAN_PINS ?=
+LAYOUT_SETTINGS ?=
 PIN_REFERENCE ?= $(REPORTS_DIR)/1_floorplan_pins.txt
 STAGE_ENV = DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(SDC_FILE) \
   SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(REPORTS_DIR) ECO_CHANGES=$(ECO_CHANGES) \
-  FLOORPLAN_PINS=$(FLOORPLAN_PINS)
+  FLOORPLAN_PINS=$(FLOORPLAN_PINS) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 
 .PHONY: ci-flow floorplan pdn scan_swap place reports early-place cts route eco finish handoff signoff clean-pnr FORCE
 .DELETE_ON_ERROR:
@@ -45,7 +46,7 @@ define run_stage
 endef
 
 # FLOORPLAN
-$(PNR_DIR)/1_floorplan.stamp: $(PNR_NETLIST) $(SDC_FILE) flow/config.tcl flow/floorplan.tcl $(FLOORPLAN_PINS) FORCE
+$(PNR_DIR)/1_floorplan.stamp: $(PNR_NETLIST) $(SDC_FILE) flow/config.tcl flow/floorplan.tcl $(FLOORPLAN_PINS) $(LAYOUT_SETTINGS) FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.stamp
@@ -54,7 +55,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.stamp
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
 # POWER GRID
-$(PNR_DIR)/2_pdn.stamp: $(PNR_DIR)/1_floorplan.odb flow/config.tcl flow/pdn.tcl FORCE
+$(PNR_DIR)/2_pdn.stamp: $(PNR_DIR)/1_floorplan.odb flow/config.tcl flow/pdn.tcl $(LAYOUT_SETTINGS) FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.stamp
@@ -63,7 +64,7 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.stamp
 pdn: $(PNR_DIR)/2_pdn.odb
 
 # SCAN SWAP
-$(PNR_DIR)/3_scan.stamp: $(PNR_DIR)/2_pdn.odb flow/config.tcl flow/scan_swap.tcl FORCE
+$(PNR_DIR)/3_scan.stamp: $(PNR_DIR)/2_pdn.odb flow/config.tcl flow/scan_swap.tcl $(LAYOUT_SETTINGS) FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/3_scan.odb: $(PNR_DIR)/3_scan.stamp
@@ -72,7 +73,7 @@ $(PNR_DIR)/3_scan.odb: $(PNR_DIR)/3_scan.stamp
 scan_swap: $(PNR_DIR)/3_scan.odb
 
 # PLACEMENT AND SCAN STITCHING
-$(PNR_DIR)/4_place.stamp: $(PNR_DIR)/3_scan.odb $(SDC_FILE) flow/config.tcl flow/place.tcl flow/scan.tcl FORCE
+$(PNR_DIR)/4_place.stamp: $(PNR_DIR)/3_scan.odb $(SDC_FILE) flow/config.tcl flow/place.tcl flow/scan.tcl $(LAYOUT_SETTINGS) FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def $(PNR_DIR)/4_place.v &: $(PNR_DIR)/4_place.stamp
@@ -89,7 +90,7 @@ reports: $(PNR_DIR)/4_place.png $(PNR_DIR)/4_place.def
 	@cat $(REPORTS_DIR)/4_place_wns.rpt $(REPORTS_DIR)/4_place_utilization.rpt
 
 # CLOCK TREE
-STAGE_INPUTS = flow/config.tcl flow/corners.tcl $(SHIFT_SDC_FILE)
+STAGE_INPUTS = flow/config.tcl flow/corners.tcl $(SHIFT_SDC_FILE) $(LAYOUT_SETTINGS)
 
 $(PNR_DIR)/5_cts.stamp: $(PNR_DIR)/4_place.odb $(SDC_FILE) $(STAGE_INPUTS) flow/cts.tcl flow/scan.tcl FORCE
 	$(update_stamp)
@@ -199,6 +200,7 @@ handoff: $(HANDOFF_FILES)
 include scripts/handoff.mk
 include scripts/handshake.mk
 include scripts/grade.mk
+include scripts/lowpower.mk
 
 # SIGN-OFF
 # Every result is rebuilt as needed, then the full sign-off and the own checks

@@ -79,6 +79,14 @@ set place_density_margin 0.08
 
 # CLOCK TREE
 set sram_tap_levels 2                   ;# tree levels between an SRAM's tap and the nearest leaf
+set sram_clock_gates 0                  ;# each SRAM is clocked through a gate in its wrapper
+
+# CONFIGURATION
+# A derivative's settings file, named by LAYOUT_SETTINGS, is read last and
+# overrides the release's values.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
 
 # READ VIEWS
 proc read_views {} {

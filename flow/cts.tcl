@@ -61,14 +61,35 @@ puts "Clock tree: $upsized scan_en tree buffers upsized"
 # The builder would put the nine SRAMs on a macro tree of their own, clocked
 # well before the flops that talk to them. Their clock pins leave the net
 # here and join the register tree once it stands.
+#
+# Where each SRAM is clocked through a gate in its wrapper, the gate is the
+# SRAM's clock entry. Its clock input leaves the net instead, and the SRAM
+# stays on the gate's output.
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set pin [$inst findITerm clk]
-  lappend memory_clocks [list $pin [$pin getNet]]
-  $pin disconnect
+  set entry $pin
+  if {$sram_clock_gates} {
+    set gate [driver_inst [$pin getNet]]
+    if {$gate eq {} || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "SRAM [$inst getName] is not clocked by a gate of its own"
+    }
+    set entry [$gate findITerm CLK]
+  }
+  lappend memory_clocks [list $entry [$entry getNet] $pin]
+  $entry disconnect
 }
 
 # CLOCK TREES
@@ -89,15 +110,6 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L \
 # gains the same time.
 proc center_of {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return {}
 }
 
 # A clock gate on the way up ends the search, since an SRAM must never hang
@@ -137,11 +149,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+#
+# A wrapper gate takes the tap in the SRAM's place, sram_tap_levels counting
+# its own delay, and drives the SRAM pin through the buffer.
 set twin_master [$db findMaster [lindex $tree_buffers end]]
 foreach entry $memory_clocks {
-  lassign $entry pin old_net
+  lassign $entry pin old_net sram_pin
   set root [clock_root $old_net]
-  lassign [center_of [$pin getBBox]] pin_x pin_y
+  lassign [center_of [$sram_pin getBBox]] pin_x pin_y
   set nearest {}
   set best 1e30
   foreach buffer $leaf_buffers($root) {
@@ -160,14 +175,21 @@ foreach entry $memory_clocks {
     }
     set tap_net [[$driver findITerm A] getNet]
   }
-  set memory [$pin getInst]
+  set memory [$sram_pin getInst]
   set name [string map {. _ \\ {} [ {} ] {}} [$memory getName]]
   set twin [odb::dbInst_create $block $twin_master clock_buffer_$name]
   set net [odb::dbNet_create $block clock_$name]
   $net setSigType CLOCK
-  [$twin findITerm A] connect $tap_net
+  if {$sram_clock_gates} {
+    $pin connect $tap_net
+    set gated [$sram_pin getNet]
+    $sram_pin disconnect
+    [$twin findITerm A] connect $gated
+  } else {
+    [$twin findITerm A] connect $tap_net
+  }
   [$twin findITerm Y] connect $net
-  $pin connect $net
+  $sram_pin connect $net
   $twin setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $twin setPlacementStatus PLACED
   puts [format "Clock tree: %s on %s from %s, %d levels above %s, %.1f um away" [$memory getName] $root \

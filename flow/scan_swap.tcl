@@ -54,6 +54,36 @@ foreach entry $flops {
   [$twin findITerm SI] connect $tie_net
 }
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties low the test enable of each gate that it infers from a load
+# enable. Those pins go on scan_en, so that every gate is open in shift.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if {$net ne "NULL" && [$net getName] eq [$scan_enable getName]} {
+    continue
+  }
+  set tied 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {!$tied} {
+    error "clock gate [$inst getName] has its test enable neither on scan_en nor tied low"
+  }
+  $pin disconnect
+  $pin connect $scan_enable
+  incr opened
+}
+puts [format "Scan swap: %6d clock gate test enables moved from a tie cell to scan_en" $opened]
+
 # REPORT
 set total 0
 foreach name [lsort [array names swapped]] {
