@@ -319,13 +319,13 @@ CI_CORES ?= 5
 # grade's flow through placement runs beside both.
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-base ci-bench ci-early ci-grade check-flow
-ci: handshake-source grade-source
+.PHONY: ci ci-base ci-bench ci-early ci-grade ci-lowpower check-flow
+ci: handshake-source grade-source lowpower-source
 	@mkdir -p build
 	@status=0; \
-	  $(MAKE) --no-print-directory ci-grade > build/ci_grade.log 2>&1 & grade=$$!; \
+	  { $(MAKE) --no-print-directory ci-grade && $(MAKE) --no-print-directory ci-lowpower; } > build/ci_grade.log 2>&1 & grade=$$!; \
 	  $(MAKE) --no-print-directory ci-base || status=1; \
-	  wait $$grade || { status=1; echo "ci-grade failed"; }; \
+	  wait $$grade || { status=1; echo "ci-grade or ci-lowpower failed"; }; \
 	  cat build/ci_grade.log; exit $$status
 
 ci-base: ci-bench ci-flow check-flow check-cases handshake-frozen-check-cases

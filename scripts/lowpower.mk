@@ -40,3 +40,30 @@ lowpower-handoff: lowpower-finish
 # RUN RECORD PICTURE
 runs/siamang_rbf_lowpower_layout.png: $(LP_PNR)/7_final.png
 	convert $< -resize 600x -colors 128 $@
+
+# OWN CHECKS
+# The derivative's checks run on its own layout at the release period, its
+# bank read to output latency from the first read as in release 1.1.
+LP_CHECK_VARS = CHECK_DIR=build/scripts_lowpower FANOUT_DB=$(LP_PNR)/7_final.odb VT_DESIGN=$(LP_PNR)/final.def \
+  UTIL_DB=$(LP_PNR)/4_place.odb BALANCE_DB=$(LP_PNR)/7_final.odb BALANCE_SPEF=$(LP_PNR)/7_final_slow.spef \
+  CLOCK_DEF=$(LP_PNR)/final.def CLOCK_SPEF=$(LP_PNR)/7_final_slow.spef LATENCY_NETLIST=$(LP_PNR)/final.v \
+  SCAN_NETLIST=$(LP_PNR)/final.v LATENCY_FIRST_READ=$(RELEASE_FIRST_READ) FOUR_STATE_HS_NETLIST=$(LP_PNR)/final.v
+LP_OWN_CHECKS = check-fanout check-vt check-util check-balance check-clock check-latency check-scan \
+  check-four-state-handshake
+LP_READBACK_VARS = HANDOFF_DIR=$(LP_HANDOFF_DIR) READBACK_DIR=build/handoff_readback_lowpower \
+  READBACK_CONFIG=$(LP_CONFIG) READBACK_NAME=$(DESIGN_NAME)_lowpower
+
+.PHONY: lowpower-checks
+lowpower-checks:
+	@status=0; for check in $(LP_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(LP_CHECK_VARS) $$check || { echo "$$check (lowpower) failed"; status=1; }; done; \
+	  exit $$status
+
+# CONTINUOUS INTEGRATION
+# The derivative's lock and design checks, its flow through placement with the
+# flow checks, and its early sign-off on the placed DEF.
+.PHONY: ci-lowpower
+ci-lowpower: lowpower-place
+	signoff run -j 2 $(LP_CONFIG) --only lock,design --out build/signoff_ci_lowpower_design
+	$(LP_MAKE) check-flow
+	signoff run -j $(CI_CORES) $(LP_CONFIG) --early $(LP_PNR)/4_place.def --out build/signoff_ci_lowpower_early
