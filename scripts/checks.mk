@@ -110,12 +110,15 @@ check-cases: $(UTIL_DB)
 
 # The path and power tables stop on a report cut short, rather than print
 # what was read before the cut.
-.PHONY: check-worst-paths-cases check-power-parts-cases
+.PHONY: check-worst-paths-cases check-power-parts-cases check-quiet-registers-cases
 check-worst-paths-cases:
 	$(call expect_failure,$(PYTHON) scripts/worst_paths.py --report tests/cases/timing_report_truncated.txt,worst_paths,^worst paths:.*truncated)
 
 check-power-parts-cases:
 	$(call expect_failure,$(PYTHON) scripts/power_parts.py tests/cases/power_truncated,power_parts,^power parts:.*cannot read)
+
+check-quiet-registers-cases:
+	$(call expect_failure,$(PYTHON) scripts/quiet_registers.py tests/cases/quiet_activity_unparsed.tcl tests/cases/quiet_activity_unparsed.tcl tests/cases/quiet_activity_unparsed.tcl,quiet_registers,^quiet registers:.*cannot read)
 
 # WORST PATHS AND POWER BY PART
 # Not checks: tables for a run record from one sign-off run folder, or two for

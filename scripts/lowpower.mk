@@ -61,9 +61,11 @@ lowpower-checks:
 
 # CONTINUOUS INTEGRATION
 # The derivative's lock and design checks, its flow through placement with the
-# flow checks, and its early sign-off on the placed DEF.
+# flow checks, the proof of its placed netlist and its early sign-off on the
+# placed DEF.
 .PHONY: ci-lowpower
 ci-lowpower: lowpower-place
 	signoff run -j 2 $(LP_CONFIG) --only lock,design --out build/signoff_ci_lowpower_design
 	$(LP_MAKE) check-flow
+	$(LP_MAKE) equiv NETLIST=$(LP_PNR)/4_place.v EQUIV_DIR=build/equiv_lowpower
 	signoff run -j $(CI_CORES) $(LP_CONFIG) --early $(LP_PNR)/4_place.def --out build/signoff_ci_lowpower_early
