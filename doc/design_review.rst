@@ -295,3 +295,73 @@ and the grade's limits were fixed as the table gives.
        stage stays as it is.
      - the grade's sign-off timing on the typical-only view, marked as an
        estimate in the release 1.2 record
+
+Power recovery after release 1.2
+--------------------------------
+
+The low-power derivative was reviewed in the same way, by a reviewer who
+had the requirements, the plan with the derivative, and the released RTL,
+flow scripts and run records, and who worked ordinary frames, resets, scan
+and the power budget through it. The review gave P1 to P4. The bank read
+with a gated clock, the window memory's enable through each reset, scan
+shift and capture, and the latencies held up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The release tree stage takes each SRAM clock pin off its net, walks
+       up from the old net through buffers to the root, and feeds the SRAM
+       from two levels above the nearest leaf of that root. With a gate in
+       the wrapper the walk stops at the gate and finds no root, so the SRAM
+       hangs on another unit's gated branch, such as the lane's write gate
+       beside each bank. The bank is then clocked only when a write is due
+       and never reads. A lone ``ICGx1`` at the 25 fF pin would also give
+       about 330 ps of slew at SS, and its delay would give back the 40 ps
+       advance of the SRAM clock.
+     - high
+     - The derivative's tree stage, selected by its layout settings, takes
+       the wrapper gate's clock input off the net before the tree, taps it
+       three levels above the leaf buffer nearest the SRAM, and drives the
+       SRAM pin from the gate through a ``BUFx12f``. The stage stops with an
+       error when an SRAM has no gate of its own.
+     - the sign-off's ``clocks`` check and the bench on the final netlist
+       (``gatesim``), both passed in ``signoff_lowpower_sram``
+   * - P2
+     - The power breakdown counted leakage twice and summed to 55.72 mW,
+       and the SRAM estimate scaled the macros' leakage with the enable
+       rate. With no register gate at all, 8.3 + 12.3 + 16.8 = 37.4 mW met
+       the planned total of 38.0 mW, on a saving that rests on the SRAM
+       views alone.
+     - high
+     - The table is corrected (standard cells 16.81 mW with their leakage),
+       the total goal follows from the corrected parts (at most 35.0 mW),
+       and the standard cells (``sequential_power_mw + clock_power_mw +
+       combinational_power_mw``, at most 14.0 mW) are a goal of the
+       sign-off configuration. Every SRAM power figure is a model figure.
+     - the derivative's ``goals`` check
+   * - P3
+     - The registers to gate are chosen from one workload's activity, and
+       the equivalence checks compare the netlist only with the patched
+       RTL, so nothing but the bench holds the derivative to release 1.1's
+       function.
+     - low
+     - A register-by-register proof of the derivative's final netlist
+       against the release 1.1 RTL, with the clock gates proved as enables.
+     - that proof, which is listed as open in the README
+   * - P4
+     - Holding an enable added in the RTL at 1 gives back release 1.1's
+       logic, which the bench passes by construction, and the sign-off's
+       proof that such a mutant changes no output may not finish in time.
+     - low
+     - No register enable is added in the RTL (specification, Registers
+       left ungated), so there is no such mutant.
+     - the sign-off's ``mutants`` check on the derivative, which passed in
+       ``signoff_lowpower_sram`` with the one survivor of the releases
+       (the inverted clock at the gate of the steering word of pair 53)

@@ -539,6 +539,38 @@ stands. For the chip it changes:
 - SRAM power. The grade assumes 1.65 mW a bank and 0.33 mW for the window
   memory, the specification's figures scaled with the access rate.
 
+The low-power derivative
+------------------------
+
+The derivative is release 1.1 at 1.0 GHz with gated SRAM and register clocks
+(specification, The low-power derivative). Ports, pins, pin order and
+outline are release 1.1's, and the sign-off's ``[frozen]`` table checks them
+against the release 1.1 final DEF. Macro places and power grid are release
+1.0's, and every latency and frame offset is the same in cycles, so the
+derivative's views drop into the same floorplan and the hook-up of
+`Cascade`_ stands. For the chip it changes:
+
+- Views. The hand-off views come from the derivative's own layout
+  (``make lowpower`` writes them into ``build/handoff_lowpower``), not from
+  the release 1.1 database. Netlist, parasitics, Liberty views, SDC and GDS
+  are its own, and so are the figures that depend on the layout (reference
+  pins, insertion delays, port slacks, the cascade link and the scan chains).
+  The abstract LEF is compared with release 1.1's, and the comparison and
+  the derivative's figures are recorded in the release record
+  (``runs/release_1_3.rst``).
+- Power. The targets are at most 35.0 mW a slice against release 1.1's
+  54.52 mW, and at most 14.0 mW in the standard cells against 16.81 mW, on
+  the sustained four-beam workload. At the targets a chip of four slices
+  takes about 78 mW less. Only the standard cells' part of that saving, about
+  11 mW for four slices, does not rest on the SRAM views.
+- IR drop. The limit stays 3% per rail. The block's drop rests on the stated
+  SRAM power (1.5 mW a bank, 0.3 mW for the window memory) as in release
+  1.1, and on the derivative's lower standard cell power. Its figure is in
+  the release record.
+- Scan. ``scan_en`` drives the test enables of every clock gate, the SRAM
+  gates and those inferred by synthesis included, through its own tree. The
+  port, its budget and the 32 chains are those of `Test`_.
+
 Estimates and what was not checked
 ----------------------------------
 
@@ -553,6 +585,12 @@ Estimates and what was not checked
   on an activity from a run without cell delays, so both are estimates. The
   IR drop is static with ideal supplies at the M9 pins. Dynamic drop and
   electromigration were not analysed.
+- In the derivative the SRAM part of the power saving rests on views that
+  charge a full clock energy on every edge, whatever the chip enable. A real
+  macro spends less with its chip enable low, so that part is a model
+  figure, and the standard cells' figure is stated apart from it. Gated
+  clocks make the supply current change more from cycle to cycle, and
+  dynamic drop was not analysed for the derivative either.
 - The slow and fast SPEF are extracted with one set of RC rules and are the
   same file, so the fast corner differs from the slow one only by its cells.
 - The kit's FF Liberty has arcs that its SS cells lack for the XOR2, XNOR2

@@ -444,3 +444,23 @@ the reset can fall on either side:
   edge is complete. One whose setup phase ended at that edge or earlier has
   raised its request and is dropped or executed in full, without an answer.
   A later one is not started until the reset ends.
+
+The low-power derivative
+------------------------
+
+The low-power derivative (specification, The low-power derivative) has the
+ports of release 1.1, with the same widths, pins and order, and everything
+in these notes holds for it unchanged, every cycle count included. The
+sign-off's ``[frozen]`` table holds ports, pins and pin order against the
+release 1.1 final DEF. The bench of run ``signoff_lowpower_sram`` measured
+the figures of release 1.1:
+
+- four beam sums a sample time and a partial sum latency of 2 cycles
+- register accesses of 5 ``apb_clk`` cycles from idle and 6 back-to-back
+- window accesses of 5 to 8 cycles
+
+The SRAMs are clocked only in the cycles in which their chip enable is
+high, which changes no outcome of `Requests that meet`_, because an SRAM
+did nothing on the other edges. ``scan_en`` now also drives the test enables
+of the SRAM gates and of the gates that synthesis inferred, so with
+``scan_en`` high every clock gate of the slice is open, as in the releases.

@@ -9,7 +9,9 @@ and sums the 32 channels for four parallel receive beams. Four slices form a
 cascade, and each adds the partial sum of the slice before it. The slice is
 flat, on ASAP7, and closes at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 A second speed grade builds the same slice for 1.1 GHz, for a front end that
-samples at 44 MSPS (`The 1.1 GHz grade`_).
+samples at 44 MSPS (`The 1.1 GHz grade`_). A low-power derivative of release
+1.1 gates the SRAM and register clocks at 1.0 GHz (`The low-power
+derivative`_).
 
 The ports and registers are tabulated in the interface notes
 (``interface.rst``). What the chip must provide is in the integration notes
@@ -927,3 +929,120 @@ The other targets are those of release 1.1: SLVT on at most 35% of
 instances, at most 24 sinks per core register, the worst SS paths of the
 lane stages within 25% of the period (227 ps in the grade), a start between
 48% and 56% of the L-shaped core, and the outline frozen at RTL freeze.
+
+The low-power derivative
+------------------------
+
+The derivative is release 1.1 at 1.0 GHz with its SRAM clocks gated and
+with clock gates on the registers that have a load enable in the RTL. It is
+a full implementation of the patched source on release 1.0's floorplan,
+pins, macro places and grid, with release 1.1's limits (the partial sum
+latency pinned at exactly 2 cycles) and the power goals below.
+
+Gated clocks
+~~~~~~~~~~~~
+
+Each SRAM wrapper (``rbf_bank_ram``, ``rbf_window_ram``) clocks its macro
+through ``rbf_clock_gate u_clock_gate``, enabled by the wrapper's ``enable``,
+which still drives ``ce_in``. Its new input ``test_enable`` is tied to
+``scan_en``. The SRAM models and views do nothing on an edge with ``ce_in``
+low, so the gate removes only edges without effect. A bank's enable is the
+register ``bank_enable``. The window memory's is ``engine_read ||
+access_read || access_write``, decoded in the same cycle, so its gating
+check is an ordinary timed path.
+
+Synthesis gates every load enable of 8 bits or more on the kit's ``ICGx1``.
+The derivative's synthesis (48,422 cells) holds 392 inferred gates for
+2,396 bits, the 258 gates that the RTL instantiates and the 9 wrapper gates.
+Synthesis ties an inferred gate's test enable low, and the layout's scan
+swap stage moves it to ``scan_en``, so every gate is open in shift. The
+``scan_en`` tree takes 16 loads a buffer against 24 in the releases, because
+at 24 the first sign-off run of the derivative (``signoff_lowpower_sram``)
+left 338 ps of slew on four of its pins at SS against the 320 ps limit.
+
+The release tree feeds each SRAM about 40 ps ahead of its registers, from
+two levels above its nearest leaf buffer, and the bank read stage and SRAM
+input hold rely on that. The derivative taps the wrapper gate three levels
+above that buffer, to cover the gate's delay, and the gate drives the 25 fF
+SRAM pin through a ``BUFx12f`` (a lone ``ICGx1`` gives about 330 ps of slew
+at SS).
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+- Ports, pins, pin order and outline, held by the sign-off's ``[frozen]``
+  table against the release 1.1 final DEF.
+- Four beam sums a sample time, partial sum in to out in 2 cycles, and
+  register and window accesses as in release 1.1 (bench of
+  ``signoff_lowpower_sram``). Bank read to output must stay at 12 cycles
+  from the first read, which the latency check measures on the final
+  netlist.
+- Timing, fan-out, SLVT share, balance, utilization and IR limits.
+
+Power
+~~~~~
+
+===========================================  ===========  =====================
+Part                                         Release 1.1  Derivative target
+===========================================  ===========  =====================
+SRAMs, from their views                      25.42 mW     7.8 to 8.7 mW (model)
+SRAMs, stated power                          12.30 mW     12.30 mW
+Sequential, clock network and combinational  16.81 mW     at most 14.0 mW
+Total (``power_mw``)                         54.52 mW     at most 35.0 mW
+===========================================  ===========  =====================
+
+The SRAM views charge 1.345 pJ on every clock edge, rise and fall, whatever
+``ce_in`` is, so a macro clocked in every cycle takes 2.69 mW. Leakage and
+pin switching (1.19 mW for the nine) do not follow the clock. The workload's
+lines start with a narrow aperture, so a bank is enabled in 26% to 30% of
+the cycles and the window memory in 39%. The SRAMs then take
+8 x 2.69 x (0.26 to 0.30) + 2.69 x 0.39 + 1.19 = 7.8 to 8.7 mW, and the
+total follows as 8.7 + 12.3 + 14.0 = 35.0 mW. The SRAM gates alone would
+leave about 37.4 mW. The 3,531 flops of release 1.1 that are clocked in
+every cycle and change in under 1% of them take 4.16 mW. At full aperture a
+bank is enabled in 17 of 25 cycles and the banks alone take
+8 x 2.69 x 0.68 = 14.6 mW, so a long line saves less than the workload.
+
+Every SRAM power figure rests on views that charge a full clock energy on
+every edge. A real macro spends less with its chip enable low, so that part
+of the saving is a model figure. The standard cells' figure does not rest on
+these views, and it is a goal of the sign-off configuration. Power comes
+from the sign-off power check on the workload at the typical corner.
+
+===================================  =====================  =========================
+Figure                               ``handshake_signoff``  ``signoff_lowpower_sram``
+===================================  =====================  =========================
+Total power                          54.52 mW               34.52 mW
+Standard cells                       16.81 mW               13.95 mW
+Setup slack at SS, hold slack at FF  +49.0 ps, +9.0 ps      +51.5 ps, +6.4 ps
+Synthesized cells, cell area         50,389, 9,741.2 um2    48,422, 9,719.3 um2
+===================================  =====================  =========================
+
+That run passed 28 checks and failed the electrical and record checks. For
+the final run, ``lowpower_signoff``, see the release record
+``runs/release_1_3.rst``.
+
+Registers left ungated
+~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 3,531 quiet flops of release 1.1 (``runs/quiet_registers_1_1.rst``),
+2,387 (2.80 mW) already have a load enable in the netlist and 1,144
+(1.36 mW) are loaded in every cycle. The RTL patch adds no register enable,
+because four of the largest groups already have one that synthesis gates.
+
+==============================  =====  ============================================
+Group                           Flops  Load enable
+==============================  =====  ============================================
+``u_focus.error_state``         606    in the RTL, gated
+``written`` of each lane        416    in the RTL, gated
+``u_ingress.beat_count``        384    in the RTL, gated
+``u_focus.focus_state``         352    one per half, of 6 and 5 bits, not gated
+``u_regs.steer_select``         128    none, decoded from ``address_copy`` each cycle
+``state_load`` of each lane     128    none, loaded with ``restart`` each cycle
+``u_aperture.inside_aperture``  128    in the RTL, gated
+==============================  =====  ============================================
+
+Joining the halves of ``focus_state`` would need new logic, and no existing
+signal says when ``state_load`` loads. ``steer_select`` was left as it is,
+because every enable added to the RTL gives a mutant that the bench cannot
+catch (design review, P4).
