@@ -15,12 +15,16 @@ EQUIV_CHECK_DIR ?= build/equivalence/base
 EQUIV_CHECK_REFERENCE ?= $(EQUIV_CHECK_DIR)/reference
 EQUIV_CHECK_WALL_S ?= 1800
 EQUIV_CHECK_THREADS ?= 4
+EQUIV_CHECK_CLOCK_GATES ?=
+EQUIV_CHECK_GATED_MACROS ?=
 EQUIV_CHECK_LIBS = $(SYNTH_LIBS)
 EQUIV_CHECK_SCRIPT := tools/equivalence.py
 EQUIV_CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 equivalence_comma := ,
 
-.PHONY: check-equivalence check-equivalence-handshake check-equivalence-grade check-equivalence-cases
+.PHONY: check-equivalence check-equivalence-handshake check-equivalence-grade check-equivalence-cases \
+  check-equivalence-lowpower check-equivalence-lowpower-release check-equivalence-lowpower-gated \
+  check-equivalence-gates-cases
 
 # REFERENCE
 # The reference holds the flip-flops of its own synthesis run, and bits that synthesis removed are wires or
@@ -43,7 +47,8 @@ check-equivalence: $(EQUIV_CHECK_REFERENCE)/words.v $(EQUIV_CHECK_NETLIST)
 	@mkdir -p $(EQUIV_CHECK_DIR)/in
 	@python3 $(EQUIV_CHECK_SCRIPT) reference --top $(EQUIV_CHECK_TOP) $< $(EQUIV_CHECK_DIR)/in/words.v \
 	    || { echo "Equivalence: FAIL, reference not prepared"; exit 1; }
-	@python3 $(EQUIV_CHECK_SCRIPT) candidate --top $(EQUIV_CHECK_TOP) $(EQUIV_CHECK_NETLIST) \
+	@python3 $(EQUIV_CHECK_SCRIPT) candidate --top $(EQUIV_CHECK_TOP) $(if $(EQUIV_CHECK_GATED_MACROS),--gated-macros) \
+	    $(EQUIV_CHECK_NETLIST) \
 	    $(EQUIV_CHECK_DIR)/in/net.v || { echo "Equivalence: FAIL, candidate not prepared"; exit 1; }
 	@{ echo "input_paths: ['in/words.v', 'in/net.v']"; \
 	  echo "verilog_design1_top: '$(EQUIV_CHECK_TOP)'"; \
@@ -55,6 +60,7 @@ check-equivalence: $(EQUIV_CHECK_REFERENCE)/words.v $(EQUIV_CHECK_NETLIST)
 	  echo "clock: ['clk', 'apb_clk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
+	  $(if $(EQUIV_CHECK_CLOCK_GATES),echo "clock_gates: $(EQUIV_CHECK_CLOCK_GATES)";) \
 	  echo "threads: $(EQUIV_CHECK_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_CHECK_WALL_S)"; \
 	  echo "report_json: report.json"; \
@@ -77,6 +83,20 @@ check-equivalence-grade:
 	    EQUIV_CHECK_DESIGN=build/grade_1100mhz/design.json EQUIV_CHECK_SDC=constraints/func_1100mhz.sdc \
 	    EQUIV_CHECK_DIR=build/equivalence/grade_1100mhz
 
+# LOW-POWER DERIVATIVE
+# Its final netlist against its own RTL, whose wrappers hold the SRAM clock gates, and against the release 1.1 RTL,
+# which has none. The gates that synthesis inferred may stand for the enables that they replace (clock_gates:
+# as_enables, which the pass line names); the SRAMs are compared at their pins in both proofs.
+check-equivalence-lowpower:
+	@$(EQUIV_CHECK_MAKE) check-equivalence EQUIV_CHECK_NETLIST=build/pnr_lowpower/final.v \
+	    EQUIV_CHECK_DESIGN=build/lowpower/src/design.json EQUIV_CHECK_DIR=build/equivalence/lowpower \
+	    EQUIV_CHECK_CLOCK_GATES=as_enables
+
+check-equivalence-lowpower-release:
+	@$(EQUIV_CHECK_MAKE) check-equivalence EQUIV_CHECK_NETLIST=build/pnr_lowpower/final.v \
+	    EQUIV_CHECK_DESIGN=build/handshake/src/design.json EQUIV_CHECK_DIR=build/equivalence/lowpower_release_1_1 \
+	    EQUIV_CHECK_CLOCK_GATES=as_enables
+
 # BAD INPUT
 # The first AND2 of the release netlist becomes an OR2. The proof must end with exit 1 and points that differ, so a
 # crash, a refused job or a run out of time does not count as the expected failure.
@@ -93,3 +113,34 @@ check-equivalence-cases: $(EQUIV_CASE_BASE) $(EQUIV_CHECK_REFERENCE)/words.v
 	    EQUIV_CHECK_DESIGN=$(EQUIV_CHECK_DESIGN); then \
 	  echo "Equivalence case and_as_or: FAIL, an AND2 swapped for an OR2 passed"; exit 1; fi
 	@python3 $(EQUIV_CHECK_SCRIPT) expect-difference $(EQUIV_CASE_DIR)/and_as_or --label and_as_or
+
+# In the stand-in for the proof against release 1.1, each SRAM's wrapper gate is read as a buffer after the
+# candidate step has found its enable to be the SRAM's chip enable and its test enable scan_en. The fakeram views do
+# nothing on an edge with ce_in low, so the SRAM sees the same edges that count in both designs.
+check-equivalence-lowpower-gated:
+	@$(EQUIV_CHECK_MAKE) check-equivalence EQUIV_CHECK_NETLIST=build/pnr_lowpower/final.v \
+	    EQUIV_CHECK_DESIGN=build/handshake/src/design.json EQUIV_CHECK_DIR=build/equivalence/lowpower_gated \
+	    EQUIV_CHECK_CLOCK_GATES=as_enables EQUIV_CHECK_GATED_MACROS=1
+
+# The derivative's passing report with one more register without partner than it has clock gates must fail.
+EQUIV_GATES_CASE := $(EQUIV_CASE_DIR)/extra_unpaired
+
+check-equivalence-gates-cases: build/equivalence/lowpower/report.json
+	@rm -rf $(EQUIV_GATES_CASE) && mkdir -p $(EQUIV_GATES_CASE)
+	@ln -s "$$(realpath $(<D)/in)" $(EQUIV_GATES_CASE)/in
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["registers"]["unpaired"][1] += 1; \
+	  json.dump(report, open(sys.argv[2], "w"))' $< $(EQUIV_GATES_CASE)/report.json
+	@if python3 $(EQUIV_CHECK_SCRIPT) verdict $(EQUIV_GATES_CASE) 0 --label extra_unpaired \
+	    | tee $(EQUIV_GATES_CASE)/verdict.log | grep -q 'FAIL.*registers without partner'; then \
+	  echo "Equivalence case extra_unpaired: fails, as it must"; \
+	else cat $(EQUIV_GATES_CASE)/verdict.log; echo "Equivalence case extra_unpaired: FAIL, not refused"; exit 1; fi
+	@sed '0,/u_bank\.u_clock_gate\.u_icg *(\.ENA(/s/\(u_bank\.u_clock_gate\.u_icg *(\.ENA(\)[^)]*/\1scan_en/' build/pnr_lowpower/final.v \
+	  > $(EQUIV_GATES_CASE)/enable_moved.v
+	@test "$$(diff build/pnr_lowpower/final.v $(EQUIV_GATES_CASE)/enable_moved.v | grep -c '^>')" = 1 \
+	    || { echo "Equivalence case enable_moved: FAIL, the enable was not moved"; exit 1; }
+	@if python3 $(EQUIV_CHECK_SCRIPT) candidate --top $(EQUIV_CHECK_TOP) --gated-macros \
+	    $(EQUIV_GATES_CASE)/enable_moved.v $(EQUIV_GATES_CASE)/enable_moved_net.v > $(EQUIV_GATES_CASE)/enable_moved.log 2>&1; \
+	  then echo "Equivalence case enable_moved: FAIL, a gate with another enable was read as a buffer"; exit 1; fi
+	@grep 'is not the chip enable' $(EQUIV_GATES_CASE)/enable_moved.log \
+	  && echo "Equivalence case enable_moved: fails, as it must"
+

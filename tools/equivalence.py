@@ -96,8 +96,99 @@ def candidate(arguments):
         statements[index] = (f"\n {REPLACEMENT_CELL} {instance} (.A({connections['D']}),\n"
                              f"    .Y({connections['Q']}))")
 
+    # GATED MACROS
+    # With --gated-macros, a library clock gate whose clock reaches a macro's clk pin through buffers is read as a
+    # buffer, so the macro is compared with a free-running clock. That is exact only for a macro that does nothing on
+    # an edge with ce_in low, and where the gate's enable is the macro's own ce_in and its test enable is scan_en,
+    # which the proof holds at 0. Any other gate in front of a macro stops here.
+    gated = 0
+    if arguments.gated_macros:
+        drivers = {}
+        for instance, connections in pins.items():
+            for pin in ("Y", "GCLK"):
+                if pin in connections:
+                    drivers[net_name(connections[pin])] = instance
+
+        def source(net):
+            for _ in range(64):
+                instance = drivers.get(net)
+                if instance is None or not PASS_THROUGH.match(cells[instance]) or cells[instance].startswith("INV"):
+                    return net
+                net = net_name(pins[instance]["A"])
+            return net
+
+        positions = {instance: index for index, statement in enumerate(statements)
+                     for match in [INSTANCE.match(statement)] if match for instance in [match.group(2)]}
+        for instance, cell in cells.items():
+            if not cell.startswith("ICG"):
+                continue
+            todo, seen, macros = [net_name(pins[instance]["GCLK"])], set(), []
+            while todo:
+                net = todo.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                for reader, pin in readers.get(net, []):
+                    if cells[reader].startswith("fakeram"):
+                        macros.append((reader, pin))
+                    elif PASS_THROUGH.match(cells[reader]) and pin == "A":
+                        todo.append(net_name(pins[reader]["Y"]))
+            if not macros:
+                continue
+            enable = source(net_name(pins[instance]["ENA"]))
+            for macro, pin in macros:
+                if pin != "clk":
+                    sys.exit(f"{instance}: gated clock reaches {macro} pin {pin}, not clk")
+                if source(net_name(pins[macro]["ce_in"])) != enable:
+                    sys.exit(f"{instance}: enable {enable} is not the chip enable of {macro}")
+            if source(net_name(pins[instance]["SE"])) != "scan_en":
+                sys.exit(f"{instance}: test enable is not scan_en")
+            statements[positions[instance]] = (f"\n {REPLACEMENT_CELL} {instance} (.A({pins[instance]['CLK']}),\n"
+                                               f"    .Y({pins[instance]['GCLK']}))")
+            gated += 1
+        if gated == 0:
+            sys.exit("--gated-macros: no clock gate in front of a macro")
+
     Path(arguments.output).write_text(";".join(statements))
     print(f"Lockup latches read as buffers: {len(latches)}")
+    if arguments.gated_macros:
+        print(f"Macro clock gates read as buffers: {gated}")
+
+
+def clock_gates(path):
+    # Library clock gates whose gated clock reaches no macro, through buffers. Under clock_gates: as_enables these
+    # stand for enables and have no partner; a gate in front of a macro's clock pin stays a cell.
+    cells = {}
+    pins = {}
+    readers = defaultdict(list)
+    for statement in Path(path).read_text().split(";"):
+        match = INSTANCE.match(statement)
+        if not match or match.group(1) in ("module", "input", "output", "wire", "inout", "reg"):
+            continue
+        cell, instance, connections = match.groups()
+        cells[instance] = cell
+        pins[instance] = {pin: net_name(net) for pin, net in PIN.findall(connections)}
+        for pin, net in pins[instance].items():
+            if pin not in ("Y", "Q", "QN", "GCLK"):
+                readers[net].append(instance)
+    gates = set()
+    for instance, cell in cells.items():
+        if not cell.startswith("ICG"):
+            continue
+        todo, seen, macro = [pins[instance].get("GCLK", "")], set(), False
+        while todo and not macro:
+            net = todo.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for reader in readers.get(net, []):
+                if cells[reader].startswith("fakeram"):
+                    macro = True
+                elif PASS_THROUGH.match(cells[reader]):
+                    todo.append(pins[reader].get("Y", ""))
+        if not macro:
+            gates.add(instance.lstrip("\\"))
+    return gates
 
 
 def read_report(folder):
@@ -136,13 +227,31 @@ def verdict(arguments):
         problems.append(f"{comparable - compared} points not compared")
     for design in report.get("designs", []):
         points = design.get("compare_points", {})
-        for key in ("one_sided", "open", "broken", "agreed_open"):
+        for key in ("open", "broken", "agreed_open"):
             if points.get(key):
                 problems.append(f"{points[key]} {key.replace('_', ' ')} points in the {design.get('role')}")
         skipped = sum(points.get("skipped", {}).values())
         if skipped:
             problems.append(f"{skipped} skipped points in the {design.get('role')}")
     unpaired = registers.get("unpaired")
+    gates = [0, 0]
+    if unpaired and any(unpaired) and "clock_gates: as_enables" in " ".join(report.get("assumes", [])):
+        gates = [len(clock_gates(folder / "in" / name)) for name in ("words.v", "net.v")]
+        names = [clock_gates(folder / "in" / name) for name in ("words.v", "net.v")]
+        opened = report.get("opened", [[], []])
+        strays = [name for side in (0, 1) for name in opened[side] if name not in names[side]]
+        if strays:
+            problems.append(f"registers without partner that are not clock gates: {', '.join(strays[:5])}")
+        for design in report.get("designs", []):
+            side = design.get("index", 0) - 1
+            if side in (0, 1) and design.get("compare_points", {}).get("one_sided") == gates[side]:
+                design["compare_points"]["one_sided"] = 0
+        if list(unpaired) == gates:
+            unpaired = [0, 0]
+    for design in report.get("designs", []):
+        points = design.get("compare_points", {})
+        if points.get("one_sided"):
+            problems.append(f"{points['one_sided']} one sided points in the {design.get('role')}")
     if unpaired is None and not problems:
         problems.append("no record of register pairs")
     elif unpaired and any(unpaired):
@@ -151,6 +260,8 @@ def verdict(arguments):
         problems.append(report["why"])
 
     summary = f"{compared} of {comparable} compare points, {paired} register pairs"
+    if any(gates):
+        summary += f", clock gates taken as enables {gates[0]} and {gates[1]}"
     if problems:
         print(f"Equivalence: FAIL, {name}, {summary}, {'; '.join(problems)} ({arguments.label})")
         return 1
@@ -185,6 +296,7 @@ def main():
         prepare.add_argument("--top", required=True)
         prepare.add_argument("netlist")
         prepare.add_argument("output")
+        prepare.add_argument("--gated-macros", action="store_true")
     judge = commands.add_parser("verdict")
     judge.add_argument("folder")
     judge.add_argument("status")
