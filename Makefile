@@ -201,6 +201,7 @@ include scripts/handoff.mk
 include scripts/handshake.mk
 include scripts/grade.mk
 include scripts/lowpower.mk
+include scripts/clock_reports.mk
 
 # SIGN-OFF
 # Every result is rebuilt as needed, then the full sign-off and the own checks
@@ -213,9 +214,10 @@ include scripts/four_state.mk
 OWN_CHECKS = $(shell test -f $(CHECKS_MK) && sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(CHECKS_MK) | sort -u)
 FAILED_LIST = build/signoff/failed.txt
 
-# Release 1.0 is rebuilt first, then the handshake change on its database and
-# the 1.1 GHz grade from the release 1.1 source. The three configurations are
-# signed off, and the own checks run on every layout.
+# Release 1.0 is rebuilt first, then the handshake change on its database, and
+# the 1.1 GHz grade and the low-power derivative from the release 1.1 source.
+# The four configurations are signed off, and the own checks run on every
+# layout.
 HS_CONFIG := signoff/$(DESIGN_NAME)_handshake.toml
 HS_SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)_handshake
 RELEASE_FIRST_READ := 12
@@ -241,8 +243,9 @@ GRADE_READBACK_VARS = HANDOFF_DIR=$(GRADE_HANDOFF_DIR) READBACK_DIR=build/handof
   READBACK_CONFIG=$(GRADE_CONFIG) READBACK_NAME=$(DESIGN_NAME)_$(GRADE)
 
 # RELEASED LAYOUTS
-# Releases 1.0 and 1.1 must rebuild to their released final DEFs, and the
-# floorplan of release 1.0 to the pin list that the grade takes.
+# Releases 1.0, 1.1 and 1.2 (the grade) must rebuild to their released final
+# DEFs, and the floorplan of release 1.0 to the pin list that the grade and
+# the derivative take.
 RELEASE_PINS := flow/release_pins.txt
 
 .PHONY: check-release-defs check-release-defs-cases check-release-pins check-release-pins-cases
@@ -258,20 +261,34 @@ check-release-pins: $(PNR_DIR)/1_floorplan.odb
 check-release-pins-cases:
 	$(call expect_failure,grep -v '^#' tests/cases/release_pins_moved.txt | diff - $(REPORTS_DIR)/1_floorplan_pins.txt,release_pins,^[<>] apb_clk)
 
-# Releases 1.0 and 1.1 are signed off side by side, each on SIGNOFF_CORES
-# cores, and the grade after them on twice as many: three runs at once took
-# more than the machine's 47 GB, and the kernel stopped one.
-signoff: synth finish handoff handshake grade-place grade
-	@mkdir -p build/signoff && rm -f $(FAILED_LIST) && touch $(FAILED_LIST)
+# Releases 1.0 and 1.1 are signed off side by side, then the grade and the
+# derivative, each run on SIGNOFF_CORES cores: three runs at once took more
+# than the machine's 47 GB, and the kernel stopped one. The machine's memory
+# in use is sampled over each pair (build/signoff/memory.txt).
+SIGNOFF_MEMORY = build/signoff/memory.txt
+
+signoff: synth finish handoff handshake grade-place grade lowpower
+	@mkdir -p build/signoff && rm -f $(FAILED_LIST) $(SIGNOFF_MEMORY) && touch $(FAILED_LIST)
 	@signoff run -j $(SIGNOFF_CORES) signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) > build/signoff/base.log 2>&1 & \
 	  base=$$!; \
 	  signoff run -j $(SIGNOFF_CORES) $(HS_CONFIG) --out $(HS_SIGNOFF_OUT) > build/signoff/handshake.log 2>&1 & \
 	  handshake=$$!; \
+	  $(PYTHON) scripts/memory_peak.py --label "release 1.0 and 1.1" --pid $$base --pid $$handshake \
+	    --out $(SIGNOFF_MEMORY) & memory=$$!; \
 	  wait $$base || echo "signoff run signoff/$(DESIGN_NAME).toml" >> $(FAILED_LIST); \
 	  wait $$handshake || echo "signoff run $(HS_CONFIG)" >> $(FAILED_LIST); \
-	  signoff run -j $$(( 2 * $(SIGNOFF_CORES) )) $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) > build/signoff/grade.log 2>&1 \
-	    || echo "signoff run $(GRADE_CONFIG)" >> $(FAILED_LIST); \
-	  cat build/signoff/base.log build/signoff/handshake.log build/signoff/grade.log
+	  wait $$memory || echo "memory of release 1.0 and 1.1" >> $(FAILED_LIST); \
+	  signoff run -j $(SIGNOFF_CORES) $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) > build/signoff/grade.log 2>&1 & \
+	  grade=$$!; \
+	  signoff run -j $(SIGNOFF_CORES) $(LP_CONFIG) --out $(LP_SIGNOFF_OUT) > build/signoff/lowpower.log 2>&1 & \
+	  lowpower=$$!; \
+	  $(PYTHON) scripts/memory_peak.py --label "grade and derivative" --pid $$grade --pid $$lowpower \
+	    --out $(SIGNOFF_MEMORY) & memory=$$!; \
+	  wait $$grade || echo "signoff run $(GRADE_CONFIG)" >> $(FAILED_LIST); \
+	  wait $$lowpower || echo "signoff run $(LP_CONFIG)" >> $(FAILED_LIST); \
+	  wait $$memory || echo "memory of the grade and the derivative" >> $(FAILED_LIST); \
+	  cat build/signoff/base.log build/signoff/handshake.log build/signoff/grade.log build/signoff/lowpower.log; \
+	  cat $(SIGNOFF_MEMORY)
 	@for check in check-release-defs check-release-defs-cases check-release-pins check-release-pins-cases $(OWN_CHECKS) handoff-readback handoff-readback-cases \
 	    check-equivalence check-equivalence-cases; do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
@@ -281,11 +298,18 @@ signoff: synth finish handoff handshake grade-place grade
 	    handshake-frozen-check-cases \
 	    check-equivalence-handshake; do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
-	@$(MAKE) --no-print-directory $(HS_READBACK_VARS) handoff-readback || echo "handoff-readback (handshake)" >> $(FAILED_LIST)
+	@$(MAKE) --no-print-directory -f scripts/handoff.mk $(HS_READBACK_VARS) handoff-readback || echo "handoff-readback (handshake)" >> $(FAILED_LIST)
 	@for check in $(GRADE_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $(GRADE_CHECK_VARS) $$check || echo "$$check (grade)" >> $(FAILED_LIST); done
 	@$(MAKE) --no-print-directory check-equivalence-grade || echo check-equivalence-grade >> $(FAILED_LIST)
-	@$(MAKE) --no-print-directory $(GRADE_READBACK_VARS) handoff-readback || echo "handoff-readback (grade)" >> $(FAILED_LIST)
+	@$(MAKE) --no-print-directory -f scripts/handoff.mk $(GRADE_READBACK_VARS) handoff-readback || echo "handoff-readback (grade)" >> $(FAILED_LIST)
+	@for check in $(LP_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(LP_CHECK_VARS) $$check || echo "$$check (lowpower)" >> $(FAILED_LIST); done
+	@for check in check-equivalence-lowpower check-equivalence-gates-cases check-equivalence-lowpower-release \
+	    check-equivalence-lowpower-gated \
+	    lowpower-abstract lowpower-abstract-cases; do \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
+	@$(MAKE) --no-print-directory -f scripts/handoff.mk $(LP_READBACK_VARS) handoff-readback || echo "handoff-readback (lowpower)" >> $(FAILED_LIST)
 	@if [ -s $(FAILED_LIST) ]; then echo "Failed:"; sed 's/^/  /' $(FAILED_LIST); exit 1; fi
 	@echo "Sign-off runs and own checks passed"
 

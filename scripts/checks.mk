@@ -37,7 +37,7 @@ define run_check
 	  if [ $$status -ne 0 ]; then echo "$(2): failed, see $(CHECK_DIR)/$(2).log"; fi; exit $$status
 endef
 
-check-fanout check-util check-balance check-clock check-cases hold-report: ROUTER_THREADS = 2
+check-fanout check-util check-balance check-clock check-cases hold-report hold-trace: ROUTER_THREADS = 2
 
 # NETLIST AND DATABASE CHECKS
 check-fanout: $(FANOUT_DB)
@@ -144,3 +144,16 @@ hold-report: $(HOLD_DB)
 	PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$< $(ROUTER_RUN) scripts/hold_classes.tcl > $(CHECK_DIR)/hold_classes.log 2>&1 \
 	  || { tail -5 $(CHECK_DIR)/hold_classes.log; exit 1; }
 	@grep -h '^Hold buffers:' $(CHECK_DIR)/hold_classes.log
+
+# HOLD BUFFER TRACE
+# Not a check: the worst hold path behind each hold buffer chain at the fast
+# corner on extracted wires, and what makes the chain necessary.
+HOLD_SPEF ?= $(HOLD_DB:.odb=_fast.spef)
+
+.PHONY: hold-trace
+hold-trace: $(HOLD_DB) $(HOLD_SPEF)
+	@mkdir -p $(CHECK_DIR)
+	PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$< CHECK_SPEF=$(HOLD_SPEF) SDC_FILE=$(SDC_FILE) SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) \
+	  $(ROUTER_RUN) scripts/hold_trace.tcl > $(CHECK_DIR)/hold_trace.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/hold_trace.log; exit 1; }
+	@grep -h '^Hold trace:' $(CHECK_DIR)/hold_trace.log

@@ -69,3 +69,16 @@ ci-lowpower: lowpower-place
 	$(LP_MAKE) check-flow
 	$(LP_MAKE) equiv NETLIST=$(LP_PNR)/4_place.v EQUIV_DIR=build/equiv_lowpower
 	signoff run -j $(CI_CORES) $(LP_CONFIG) --early $(LP_PNR)/4_place.def --out build/signoff_ci_lowpower_early
+
+# SIGN-OFF
+LP_SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)_lowpower
+
+# ABSTRACT
+# The derivative drops into release 1.1's place, so its abstract must be
+# release 1.1's byte for byte.
+.PHONY: lowpower-abstract lowpower-abstract-cases
+lowpower-abstract: $(LP_HANDOFF_DIR)/$(DESIGN_NAME).lef $(HS_HANDOFF_DIR)/$(DESIGN_NAME).lef
+	cmp $^ && echo "Abstract: $< equals release 1.1's"
+
+lowpower-abstract-cases: $(HS_HANDOFF_DIR)/$(DESIGN_NAME).lef
+	$(call expect_failure,cmp tests/cases/handoff_box_wrong.lef $<,lowpower_abstract,differ)
