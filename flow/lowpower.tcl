@@ -1,12 +1,15 @@
 # CLOCK TREE
-# Each SRAM is clocked through the gate in its wrapper. The gate and the
-# buffer behind it delay the SRAM clock by about one tree level, so the gate
-# taps the tree one level higher than a release SRAM does.
+# Each SRAM is clocked through the gate in its wrapper, which with the buffer
+# behind it delays the SRAM clock by 41 to 44 ps at FF. Three levels above
+# the nearest leaf left the SRAM clocks 20 to 67 ps ahead of their registers
+# at SS and 184 hold buffers on the SRAM inputs. Four levels, or the top of
+# the tree where it is nearer, put them 63 to 101 ps ahead, with 26 hold
+# buffers left and the bank read stage at 157 ps or more.
 set sram_clock_gates 1
-set sram_tap_levels 3
+set sram_tap_levels 4
 
 # SCAN ENABLE TREE
-# The inferred gates add about 650 test enable pins to scan_en. At 24 loads a
+# Every clock gate's test enable is on scan_en. With 659 gates and 24 loads a
 # buffer the upper levels each spanned half the die and left 338 ps edges at
 # SS, against a limit of 320, so every level takes 16.
 set scan_enable_fanout 16
