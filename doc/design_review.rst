@@ -328,11 +328,13 @@ shift and capture, and the latencies held up.
      - high
      - The derivative's tree stage, selected by its layout settings, takes
        the wrapper gate's clock input off the net before the tree, taps it
-       three levels above the leaf buffer nearest the SRAM, and drives the
-       SRAM pin from the gate through a ``BUFx12f``. The stage stops with an
-       error when an SRAM has no gate of its own.
+       four levels above the leaf buffer nearest the SRAM (three left the
+       SRAM clocks 20 to 67 ps ahead and 184 hold buffers on their inputs),
+       and drives the SRAM pin from the gate through a ``BUFx12f``. The
+       stage stops with an error when an SRAM has no gate of its own.
      - the sign-off's ``clocks`` check and the bench on the final netlist
-       (``gatesim``), both passed in ``signoff_lowpower_sram``
+       (``gatesim``), both passed in ``lowpower_signoff``; SRAM clock
+       arrivals before and after in ``runs/lowpower_closure.rst``
    * - P2
      - The power breakdown counted leakage twice and summed to 55.72 mW,
        and the SRAM estimate scaled the macros' leakage with the enable
@@ -354,7 +356,13 @@ shift and capture, and the latencies held up.
      - low
      - A register-by-register proof of the derivative's final netlist
        against the release 1.1 RTL, with the clock gates proved as enables.
-     - that proof, which is listed as open in the README
+     - ``make check-equivalence-lowpower-release``, which fails: the
+       checker takes a gate as an enable only in front of flops and
+       compares each SRAM at its pins, where the gated clock differs from
+       the free one (listed in the README). The stand-in
+       ``make check-equivalence-lowpower-gated`` reads each wrapper gate as
+       a buffer once its enable is found to be the SRAM's ``ce_in``, and
+       proves 34,972 of 34,972 points with 16,745 register pairs.
    * - P4
      - Holding an enable added in the RTL at 1 gives back release 1.1's
        logic, which the bench passes by construction, and the sign-off's
@@ -363,5 +371,5 @@ shift and capture, and the latencies held up.
      - No register enable is added in the RTL (specification, Registers
        left ungated), so there is no such mutant.
      - the sign-off's ``mutants`` check on the derivative, which passed in
-       ``signoff_lowpower_sram`` with the one survivor of the releases
+       ``lowpower_signoff`` with the one survivor of the releases
        (the inverted clock at the gate of the steering word of pair 53)

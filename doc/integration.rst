@@ -555,9 +555,11 @@ derivative's views drop into the same floorplan and the hook-up of
   the release 1.1 database. Netlist, parasitics, Liberty views, SDC and GDS
   are its own, and so are the figures that depend on the layout (reference
   pins, insertion delays, port slacks, the cascade link and the scan chains).
-  The abstract LEF is compared with release 1.1's, and the comparison and
-  the derivative's figures are recorded in the release record
-  (``runs/release_1_3.rst``).
+  The abstract LEF is byte for byte release 1.1's (``make
+  lowpower-abstract``), so the pin list and blockages are the same. The
+  views are read back as those of the releases (``make handoff-readback``
+  with the derivative's folders), and the derivative's figures are in the
+  release record (``runs/release_1_3.rst``).
 - Power. The targets are at most 35.0 mW a slice against release 1.1's
   54.52 mW, and at most 14.0 mW in the standard cells against 16.81 mW, on
   the sustained four-beam workload. At the targets a chip of four slices

@@ -452,8 +452,8 @@ The low-power derivative (specification, The low-power derivative) has the
 ports of release 1.1, with the same widths, pins and order, and everything
 in these notes holds for it unchanged, every cycle count included. The
 sign-off's ``[frozen]`` table holds ports, pins and pin order against the
-release 1.1 final DEF. The bench of run ``signoff_lowpower_sram`` measured
-the figures of release 1.1:
+release 1.1 final DEF. The bench of the derivative's sign-off in release
+1.3 measured the figures of release 1.1:
 
 - four beam sums a sample time and a partial sum latency of 2 cycles
 - register accesses of 5 ``apb_clk`` cycles from idle and 6 back-to-back

@@ -48,9 +48,10 @@ Sizes
 frame, over the limit of 17, and at 3 the slice would miss the throughput of
 four beams per sample time.
 
-The first full synthesis at SS gave 48,834 cells, and the present one 49,772
-cells (15,821 flops, 248 clock gates, 13,596 um2 with the macros), against the
-plan's estimate of about 50,000 placed cells, so the planned size stands.
+The first full synthesis at SS gave 48,834 cells, and the release 1.0
+synthesis 50,283 cells (16,745 flops with every register kept, 258 clock
+gates, 13,740 um2 with the macros), against the plan's estimate of about
+50,000 placed cells, so the planned size stands.
 Placement adds taps, the ``scan_en`` tree and repair buffers (51,046 placed
 cells before the clock tree). Most of the flops hold parameters: the shadow
 and active steering and focus sets (3,776 bits), the 128 weights (1,536 bits)
@@ -951,21 +952,31 @@ register ``bank_enable``. The window memory's is ``engine_read ||
 access_read || access_write``, decoded in the same cycle, so its gating
 check is an ordinary timed path.
 
-Synthesis gates every load enable of 8 bits or more on the kit's ``ICGx1``.
-The derivative's synthesis (48,422 cells) holds 392 inferred gates for
-2,396 bits, the 258 gates that the RTL instantiates and the 9 wrapper gates.
-Synthesis ties an inferred gate's test enable low, and the layout's scan
-swap stage moves it to ``scan_en``, so every gate is open in shift. The
-``scan_en`` tree takes 16 loads a buffer against 24 in the releases, because
-at 24 the first sign-off run of the derivative (``signoff_lowpower_sram``)
-left 338 ps of slew on four of its pins at SS against the 320 ps limit.
+Synthesis gates every load enable of 8 bits or more on the kit's ``ICGx1``,
+with 8 to 64 flops behind a gate. The derivative's synthesis (48,354 cells)
+holds 175 inferred gates for 2,396 bits (8 to 52 flops each), the 258 gates
+that the RTL instantiates and the 9 wrapper gates. Without the upper bound
+synthesis split the same bits over 392 gates of 4 to 8 flops, which put more
+scan links between branches and needed more hold buffers
+(``runs/lowpower_closure.rst``). Synthesis ties an inferred gate's test
+enable low, and the layout's scan swap stage moves it to ``scan_en``, so
+every gate is open in shift. The ``scan_en`` tree takes 16 loads a buffer
+against 24 in the releases, because at 24 the first sign-off run of the
+derivative (``signoff_lowpower_sram``) left 338 ps of slew on four of its
+pins at SS against the 320 ps limit.
 
 The release tree feeds each SRAM about 40 ps ahead of its registers, from
 two levels above its nearest leaf buffer, and the bank read stage and SRAM
-input hold rely on that. The derivative taps the wrapper gate three levels
-above that buffer, to cover the gate's delay, and the gate drives the 25 fF
-SRAM pin through a ``BUFx12f`` (a lone ``ICGx1`` gives about 330 ps of slew
-at SS).
+input hold rely on that. In the derivative the gate and the ``BUFx12f``
+behind it (a lone ``ICGx1`` gives about 330 ps of slew on the 25 fF SRAM
+pin at SS) take 89 to 93 ps at SS, and the registers behind gates are
+clocked about 35 ps later than in release 1.1. The derivative therefore
+taps the wrapper gate four levels above the nearest leaf buffer, or at the
+top of the tree where that is nearer, and its SRAM clocks lead their
+registers by 70 to 101 ps at SS. The bank read stage keeps at least
+156.6 ps at SS (131.5 ps in release 1.1) and the SRAM inputs at least
+20.3 ps of hold at FF with 26 hold buffers. Three levels left leads of 20 to
+67 ps and 184 hold buffers on the SRAM inputs.
 
 What stays the same
 ~~~~~~~~~~~~~~~~~~~
@@ -973,8 +984,8 @@ What stays the same
 - Ports, pins, pin order and outline, held by the sign-off's ``[frozen]``
   table against the release 1.1 final DEF.
 - Four beam sums a sample time, partial sum in to out in 2 cycles, and
-  register and window accesses as in release 1.1 (bench of
-  ``signoff_lowpower_sram``). Bank read to output must stay at 12 cycles
+  register and window accesses as in release 1.1 (bench of the
+  derivative's sign-off). Bank read to output must stay at 12 cycles
   from the first read, which the latency check measures on the final
   netlist.
 - Timing, fan-out, SLVT share, balance, utilization and IR limits.
@@ -1009,18 +1020,23 @@ of the saving is a model figure. The standard cells' figure does not rest on
 these views, and it is a goal of the sign-off configuration. Power comes
 from the sign-off power check on the workload at the typical corner.
 
-===================================  =====================  =========================
-Figure                               ``handshake_signoff``  ``signoff_lowpower_sram``
-===================================  =====================  =========================
-Total power                          54.52 mW               34.52 mW
-Standard cells                       16.81 mW               13.95 mW
-Setup slack at SS, hold slack at FF  +49.0 ps, +9.0 ps      +51.5 ps, +6.4 ps
-Synthesized cells, cell area         50,389, 9,741.2 um2    48,422, 9,719.3 um2
-===================================  =====================  =========================
+The derivative's sign-off inside ``make signoff`` on a clean clone of
+release 1.3 (``runs/lowpower_signoff.rst``) gave, beside release 1.1 in the
+same run:
 
-That run passed 28 checks and failed the electrical and record checks. For
-the final run, ``lowpower_signoff``, see the release record
-``runs/release_1_3.rst``.
+===================================  ===============  ===============
+Figure                               Release 1.1      Derivative
+===================================  ===============  ===============
+Total power                          54.52 mW         34.00 mW
+Standard cells                       16.81 mW         13.43 mW
+SRAMs, from their views              25.42 mW         8.27 mW (model)
+Setup slack at SS, hold slack at FF  +49.0 ps, +9.0   +42.1 ps, +5.1
+Synthesized cells, cell area         50,389,          48,345,
+                                     9,741.2 um2      9,623.7 um2
+Hold buffers                         714              580
+===================================  ===============  ===============
+
+The SRAMs' part (8.27 mW) falls within the 7.8 to 8.7 mW derived above.
 
 Registers left ungated
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1,11 +1,16 @@
 Low-power derivative sign-off
 =============================
 
-Run ``lowpower_signoff``: ``signoff run -j 7 signoff/siamang_rbf_lowpower.toml --record``
-on the layout of ``make lowpower`` at commit 199bc3e (the RTL patch
-``eco/lowpower/rtl.patch``, synthesis with clock gating, the tree and scan
-settings of ``flow/lowpower.tcl``). Verdict: SIGNOFF PASS, 29 checks passed,
-antenna, rebuilt, levels, faults and record not applicable.
+The derivative's layout is ``make lowpower`` at commit 2f2fed8: the RTL
+patch ``eco/lowpower/rtl.patch``, synthesis with clock gates of 8 to 64
+flops, and the tree and scan settings of ``flow/lowpower.tcl`` (wrapper gates
+tapped four levels above the nearest leaf). Its final DEF has sha256
+``92b53602f64cbfab14e86ae2b46da89abbfcf55bea939a2563f8f106c6ee51b2`` in the
+work tree and in a clean clone. The run below is the derivative's sign-off
+inside ``make signoff`` on the clean clone of 2f2fed8
+(``signoff run -j 7 signoff/siamang_rbf_lowpower.toml``, beside the grade's),
+with the lock compared. The layout that was signed off first, at 199bc3e,
+and how this one came from it are in ``runs/lowpower_closure.rst``.
 
 .. image:: siamang_rbf_lowpower_layout.png
 
@@ -14,78 +19,104 @@ Check lines
 
 ::
 
-  PASS lock 3 of 3 items passed, 0 s
-  PASS size 2 of 2 items passed, 50 s
-  PASS structure 7 of 7 items passed, 71 s
-  PASS design 14 of 14 items passed, 92 s
-  PASS parasitics 3 of 3 items passed, 225 s
-  PASS electrical 13 of 13 items passed, 226 s
-  PASS frozen 4 of 4 items passed, 230 s
-  PASS slack 36 of 36 items passed, 233 s
-  PASS corners 11 of 11 items passed, 236 s
-  PASS grid 7 of 7 items passed, 242 s
-  PASS placement 4 of 4 items passed, 265 s
-  PASS equiv 6 of 6 items passed, 326 s
-  PASS crossings 5 of 5 items passed, 338 s
-  PASS lvs 7 of 7 items passed, 412 s
-  PASS macros 11 of 11 items passed, 535 s
-  PASS constrained 19 of 19 items passed, 616 s
-  PASS exceptions 3 of 3 items passed, 616 s
-  PASS clocks 16 of 16 items passed, 616 s
-  PASS sdc 21 of 21 items passed, 617 s
-  PASS bench 16 of 16 items passed, 635 s
-  PASS power 4 of 4 items passed, 901 s
-  PASS routing 6 of 6 items passed, 968 s
-  PASS ir 2 of 2 items passed, 1207 s
-  PASS coverage 3 of 3 items passed, 1313 s
-  PASS gatesim 24 of 24 items passed, 1410 s
-  PASS rtl 7 of 7 items passed, 1518 s
-  PASS drc 3 of 3 items passed, 1587 s
-  PASS mutants 2 of 2 items passed, 1635 s
-  PASS goals 6 of 6 items passed, 0 s
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  size         2 of 2 items passed, 100 s
+  PASS  structure    7 of 7 items passed, 122 s
+  PASS  design       14 of 14 items passed, 144 s
+  PASS  parasitics   3 of 3 items passed, 365 s
+  PASS  electrical   13 of 13 items passed, 367 s
+  PASS  slack        36 of 36 items passed, 396 s
+  PASS  placement    4 of 4 items passed, 397 s
+  PASS  corners      11 of 11 items passed, 416 s
+  PASS  grid         7 of 7 items passed, 426 s
+  PASS  frozen       4 of 4 items passed, 433 s
+  PASS  crossings    5 of 5 items passed, 469 s
+  PASS  equiv        6 of 6 items passed, 545 s
+  PASS  lvs          7 of 7 items passed, 714 s
+  PASS  macros       11 of 11 items passed, 1074 s
+  PASS  exceptions   3 of 3 items passed, 1092 s
+  PASS  constrained  19 of 19 items passed, 1093 s
+  PASS  clocks       16 of 16 items passed, 1093 s
+  PASS  sdc          21 of 21 items passed, 1094 s
+  PASS  coverage     3 of 3 items passed, 1256 s
+  PASS  bench        16 of 16 items passed, 1258 s
+  PASS  routing      6 of 6 items passed, 1702 s
+  PASS  rtl          7 of 7 items passed, 1817 s
+  PASS  power        4 of 4 items passed, 2135 s
+  PASS  gatesim      24 of 24 items passed, 2187 s
+  PASS  ir           2 of 2 items passed, 2408 s
+  PASS  drc          3 of 3 items passed, 2713 s
+  PASS  mutants      2 of 2 items passed, 2716 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS siamang_rbf_lowpower: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Figures against release 1.1
 ---------------------------
 
+Both columns come from the same ``make signoff`` on the clean clone of
+2f2fed8 (release 1.1: ``signoff/siamang_rbf_handshake.toml``).
+
 ======================================  ==============  ==============
 figure                                  release 1.1     derivative
 ======================================  ==============  ==============
-power_mw (workload, TT)                 54.52           34.13
-standard cells (seq + clock + comb)     16.81           13.56
-setup slack, worst of corners (ns)      0.049           0.050
-hold slack, worst of corners (ns)       0.0090          0.0087
-synthesized cells                       50,389          48,422
-cell area (um2)                         9,741.2         9,706.7
-wire length (um)                        360,257         352,030
+power_mw (workload, TT)                 54.52           34.00
+standard cells (seq + clock + comb)     16.81           13.43
+setup slack, func, SS / TT / FF (ps)    +49.0 / +222.8  +42.1 / +200.9
+                                        / +286.2        / +259.1
+hold slack, func, SS / TT / FF (ps)     +31.8 / +19.1   +14.7 / +11.2
+                                        / +9.0          / +5.1
+shift, setup SS / hold FF (ps)          +924.8 / +9.0   +929.1 / +5.1
+synthesized cells                       50,389          48,345
+placed cells                            55,285          53,109
+cell area (um2)                         9,741.2         9,623.7
+wire length (um)                        360,257         355,130
+static IR drop                          1.85% (13.0 mV) 0.89% (6.2 mV)
 ======================================  ==============  ==============
 
-Release 1.1 figures are those of its recorded row in ``signoff.csv``.
+The worst setup path is ``u_apodize.product_data[100]`` to
+``u_reduce.half_sum[0][21]`` (+42.1 ps, release 1.1 +49.0 ps on the same
+stage), and the worst hold path ``scan_in[30]`` into a scan input of
+``u_ingress.beat_count`` (+5.1 ps at FF; release 1.1 +9.0 ps on a lane's
+scan link). The figures ``power_mw`` and ``standard_cell_power_mw`` meet the
+configuration's goals of 35.0 and 14.0 mW (``goals``, 6 of 6).
 
-First run
----------
+Earlier runs
+------------
 
-``signoff_lowpower_sram``, the same RTL with the scan_en tree at 24 loads a
-buffer, failed ``electrical``: four scan_en tree pins at 338 ps against the
-320 ps slew limit at SS, since the inferred gates add about 650 test enable
-pins to scan_en. The derivative's tree takes 16 loads a buffer (1,161 tree
-buffers in 3 levels against 759), and the electrical check then passed. That
-run gave 34.52 mW and 13.95 mW.
+- ``signoff_lowpower_sram``, on the RTL with the scan_en tree at 24 loads a
+  buffer, failed ``electrical``: four scan_en tree pins at 338 ps against
+  the 320 ps slew limit at SS, since the gates' test enables load scan_en.
+  The derivative's tree takes 16 loads a buffer. That run gave 34.52 mW and
+  13.95 mW.
+- ``lowpower_signoff`` at 199bc3e (392 gates of 4 to 8 flops, tap three
+  levels up) passed with 34.13 mW, 13.56 mW, setup +50.3 ps and hold
+  +8.7 ps, and 1,146 hold buffers; ``runs/lowpower_closure.rst`` has why the
+  layout was changed.
+
+Own checks
+----------
+
+On the layout of 2f2fed8, in the work tree and again in ``make signoff`` of
+the clean clone (``runs/release_1_3.rst``): fan-out 24, SLVT 3.3%,
+utilization 51.5% with every quarter under 60%, stage spread 140.1 of
+250 ps, clock skew 26.0 ps with insertion 255.5 to 281.5 ps at SS, bank read
+to output at most 12 cycles from a first read, 16,745 scan flops on 32
+chains of 523 to 524 shifted clean, four-state in both power-up orders,
+the final netlist proved against the derivative's RTL (34,999 of 34,999
+points, 16,754 register pairs, 258 and 433 gates taken as enables), the
+stand-in proof against the release 1.1 RTL (34,972 of 34,972 points), the
+abstract LEF equal to release 1.1's, and the hand-off read-back.
 
 Not run or open
 ---------------
 
-- The own checks passed on this layout (``make lowpower-checks``: fan-out,
-  SLVT share, utilization, stage balance, clock skew, latency from the first
-  read, scan shift, four-state in both orders).
-- The proof of the placed netlist against the derivative's RTL passed
-  (equivalent). The register-by-register proof of the final netlist against
-  the release 1.1 RTL failed: the checker compares the SRAMs at their pins, and
-  their clock pins differ (gated against free-running), so 16,742 points are
-  reported as differing from the window memory's clock pin on. The clock gates
-  are not proved as enables at the macro pins. Open.
+- The proof of the final netlist against the release 1.1 RTL with the
+  gates as enables (``make check-equivalence-lowpower-release``) fails:
+  the checker takes a clock gate as an enable only in front of flops and
+  compares each SRAM at its pins, and reports the first difference at
+  ``u_aperture.u_window_ram.u_ram.clk`` (frame 10). Open.
 - No register enables were added to the RTL; 1,144 quiet flops (1.36 mW in
   release 1.1) stay clocked in every cycle (``runs/quiet_registers_1_1.rst``).
-- Not yet done: hand-off views and their read-back, hold buffers traced by
-  class and cause, SRAM clock arrivals before and after, gating-check path
-  tables, make signoff over four configurations from a clean clone, and
-  ``signoff run --release`` on the derivative.
+- Every SRAM figure, timing and power, rests on the typical-only fakeram
+  views and the stated SRAM power, so it is an estimate.
