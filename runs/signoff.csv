@@ -58,17 +58,17 @@ siamang_rbf_lowpower,bench_register_access_cycles,6
 siamang_rbf_lowpower,bench_register_first_access_cycles,5
 siamang_rbf_lowpower,bench_window_access_max_cycles,8
 siamang_rbf_lowpower,bench_window_access_min_cycles,5
-siamang_rbf_lowpower,cell_area_um2,9706.72
+siamang_rbf_lowpower,cell_area_um2,9623.75
 siamang_rbf_lowpower,core_area_um2,39237.7
 siamang_rbf_lowpower,die_area_um2,40464.7
 siamang_rbf_lowpower,excepted_endpoints,494
 siamang_rbf_lowpower,exceptions,10
-siamang_rbf_lowpower,hold_slack_ns,0.008731
+siamang_rbf_lowpower,hold_slack_ns,0.005125
 siamang_rbf_lowpower,max_delays_ns,1
 siamang_rbf_lowpower,period_ns,1
-siamang_rbf_lowpower,power_mw,34.1319
-siamang_rbf_lowpower,setup_slack_ns,0.05034
-siamang_rbf_lowpower,standard_cell_power_mw,13.5569
-siamang_rbf_lowpower,synth_cells,48422
-siamang_rbf_lowpower,timed_endpoints,69682
-siamang_rbf_lowpower,wire_length_um,352033
+siamang_rbf_lowpower,power_mw,34.0005
+siamang_rbf_lowpower,setup_slack_ns,0.042129
+siamang_rbf_lowpower,standard_cell_power_mw,13.4268
+siamang_rbf_lowpower,synth_cells,48345
+siamang_rbf_lowpower,timed_endpoints,69248
+siamang_rbf_lowpower,wire_length_um,355130
