@@ -33,17 +33,17 @@ split the 432 extra buffers against release 1.1 as follows:
 Runs
 ----
 
-==================  =========  =====  ===========  ==========  ======  ====  ====  ==========  ==========
-layout              gates      tap    setup SS ps  hold FF ps  hold    SRAM  scan  functional  decision
-                                                               buffers
-==================  =========  =====  ===========  ==========  ======  ====  ====  ==========  ==========
-199bc3e             392 (4-8)  3      +41.8        +9.0        1,146   184   529   332         signed off
-gates of 8-64       175 (8-52) 3      +37.8        +7.9        1,719   322   361   906         no
-gate at its tap     175        3      +32.8        +8.1        2,356   1,400 367   444         rejected
-gate at its tap     392        3      +40.2        +7.9        2,196   1,225 543   329         rejected
-tap level 4         392        4      +39.3        +7.8        1,403   104   512   674         no
-tap level 4         175        4      +35.6        +3.2        580     26    206   246         taken
-==================  =========  =====  ===========  ==========  ======  ====  ====  ==========  ==========
+=================  ==========  ====  ========  =======  ==========  =====  =====  ==========  ==========
+layout             gates       tap   setup SS  hold FF  all hold    SRAM   scan   functional  decision
+                                     (ps)      (ps)     buffers
+=================  ==========  ====  ========  =======  ==========  =====  =====  ==========  ==========
+199bc3e            392 (4-8)   3     +41.8     +9.0     1,146       184    529    332         signed off
+gates of 8-64      175 (8-52)  3     +37.8     +7.9     1,719       322    361    906         no
+gate at its tap    175         3     +32.8     +8.1     2,356       1,400  367    444         rejected
+gate at its tap    392         3     +40.2     +7.9     2,196       1,225  543    329         rejected
+tap level 4        392         4     +39.3     +7.8     1,403       104    512    674         no
+tap level 4        175         4     +35.6     +3.2     580         26     206    246         taken
+=================  ==========  ====  ========  =======  ==========  =====  =====  ==========  ==========
 
 - Gates of 8 to 64 flops. Synthesis split each enable set into gates of 8
   flops or fewer until ``-max_bits 64`` was given; then 175 gates clock the

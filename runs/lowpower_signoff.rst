@@ -57,22 +57,22 @@ Figures against release 1.1
 Both columns come from the same ``make signoff`` on the clean clone of
 2f2fed8 (release 1.1: ``signoff/siamang_rbf_handshake.toml``).
 
-======================================  ==============  ==============
-figure                                  release 1.1     derivative
-======================================  ==============  ==============
-power_mw (workload, TT)                 54.52           34.00
-standard cells (seq + clock + comb)     16.81           13.43
-setup slack, func, SS / TT / FF (ps)    +49.0 / +222.8  +42.1 / +200.9
-                                        / +286.2        / +259.1
-hold slack, func, SS / TT / FF (ps)     +31.8 / +19.1   +14.7 / +11.2
-                                        / +9.0          / +5.1
-shift, setup SS / hold FF (ps)          +924.8 / +9.0   +929.1 / +5.1
-synthesized cells                       50,389          48,345
-placed cells                            55,285          53,109
-cell area (um2)                         9,741.2         9,623.7
-wire length (um)                        360,257         355,130
-static IR drop                          1.85% (13.0 mV) 0.89% (6.2 mV)
-======================================  ==============  ==============
+======================================  ================  ================
+figure                                  release 1.1       derivative
+======================================  ================  ================
+power_mw (workload, TT)                 54.52             34.00
+standard cells (seq + clock + comb)     16.81             13.43
+setup slack, func, SS / TT / FF (ps)    +49.0 / +222.8    +42.1 / +200.9
+                                        / +286.2          / +259.1
+hold slack, func, SS / TT / FF (ps)     +31.8 / +19.1     +14.7 / +11.2
+                                        / +9.0            / +5.1
+shift, setup SS / hold FF (ps)          +924.8 / +9.0     +929.1 / +5.1
+synthesized cells                       50,389            48,345
+placed cells                            55,285            53,109
+cell area (um2)                         9,741.2           9,623.7
+wire length (um)                        360,257           355,130
+static IR drop                          1.85% (13.0 mV)   0.89% (6.2 mV)
+======================================  ================  ================
 
 The worst setup path is ``u_apodize.product_data[100]`` to
 ``u_reduce.half_sum[0][21]`` (+42.1 ps, release 1.1 +49.0 ps on the same
