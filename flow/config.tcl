@@ -77,6 +77,9 @@ set scan_stripe 10.8                    ;# height of the stripes that chains fol
 # PLACEMENT
 set place_density_margin 0.08
 
+# SPARE CELLS
+set spare_clusters 0                    ;# clusters of spare cells placed after global placement
+
 # CLOCK TREE
 set sram_tap_levels 2                   ;# tree levels between an SRAM's tap and the nearest leaf
 set sram_clock_gates 0                  ;# each SRAM is clocked through a gate in its wrapper

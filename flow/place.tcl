@@ -42,6 +42,11 @@ puts [format "Place: cells %.1f um2 in rows of %.1f um2, density %.3f" $movable_
 set_dont_touch scan_en
 global_placement -timing_driven -density $place_density
 
+# SPARE CELLS
+if {$spare_clusters} {
+  source [file dirname [info script]]/spares.tcl
+}
+
 # SCAN STITCHING
 source [file dirname [info script]]/scan.tcl
 
