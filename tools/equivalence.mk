@@ -17,6 +17,7 @@ EQUIV_CHECK_WALL_S ?= 1800
 EQUIV_CHECK_THREADS ?= 4
 EQUIV_CHECK_CLOCK_GATES ?=
 EQUIV_CHECK_GATED_MACROS ?=
+EQUIV_CHECK_SPARES ?=
 EQUIV_CHECK_LIBS = $(SYNTH_LIBS)
 EQUIV_CHECK_SCRIPT := tools/equivalence.py
 EQUIV_CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -24,7 +25,7 @@ equivalence_comma := ,
 
 .PHONY: check-equivalence check-equivalence-handshake check-equivalence-grade check-equivalence-cases \
   check-equivalence-lowpower check-equivalence-lowpower-release check-equivalence-lowpower-gated \
-  check-equivalence-gates-cases
+  check-equivalence-gates-cases check-equivalence-spares check-equivalence-line-start
 
 # REFERENCE
 # The reference holds the flip-flops of its own synthesis run, and bits that synthesis removed are wires or
@@ -48,6 +49,7 @@ check-equivalence: $(EQUIV_CHECK_REFERENCE)/words.v $(EQUIV_CHECK_NETLIST)
 	@python3 $(EQUIV_CHECK_SCRIPT) reference --top $(EQUIV_CHECK_TOP) $< $(EQUIV_CHECK_DIR)/in/words.v \
 	    || { echo "Equivalence: FAIL, reference not prepared"; exit 1; }
 	@python3 $(EQUIV_CHECK_SCRIPT) candidate --top $(EQUIV_CHECK_TOP) $(if $(EQUIV_CHECK_GATED_MACROS),--gated-macros) \
+	    $(if $(EQUIV_CHECK_SPARES),--spares $(EQUIV_CHECK_SPARES)) \
 	    $(EQUIV_CHECK_NETLIST) \
 	    $(EQUIV_CHECK_DIR)/in/net.v || { echo "Equivalence: FAIL, candidate not prepared"; exit 1; }
 	@{ echo "input_paths: ['in/words.v', 'in/net.v']"; \
@@ -96,6 +98,19 @@ check-equivalence-lowpower-release:
 	@$(EQUIV_CHECK_MAKE) check-equivalence EQUIV_CHECK_NETLIST=build/pnr_lowpower/final.v \
 	    EQUIV_CHECK_DESIGN=build/handshake/src/design.json EQUIV_CHECK_DIR=build/equivalence/lowpower_release_1_1 \
 	    EQUIV_CHECK_CLOCK_GATES=as_enables
+
+# SPARE-CELL BASE AND LINE-START CHANGE
+# The base's final netlist against release 1.3's RTL, whose spare flops are constant registers that feed only scan
+# inputs, and the change's final netlist against the patched RTL, whose line_start_previous is a spare flop.
+check-equivalence-spares:
+	@$(EQUIV_CHECK_MAKE) check-equivalence EQUIV_CHECK_NETLIST=build/pnr_spares/final.v \
+	    EQUIV_CHECK_DESIGN=build/spares/src/design.json EQUIV_CHECK_DIR=build/equivalence/spares \
+	    EQUIV_CHECK_CLOCK_GATES=as_enables EQUIV_CHECK_SPARES=spare_
+
+check-equivalence-line-start:
+	@$(EQUIV_CHECK_MAKE) check-equivalence EQUIV_CHECK_NETLIST=build/pnr_line_start/final.v \
+	    EQUIV_CHECK_DESIGN=build/line_start/src/design.json EQUIV_CHECK_DIR=build/equivalence/line_start \
+	    EQUIV_CHECK_CLOCK_GATES=as_enables EQUIV_CHECK_SPARES=spare_
 
 # BAD INPUT
 # The first AND2 of the release netlist becomes an OR2. The proof must end with exit 1 and points that differ, so a

@@ -96,6 +96,26 @@ def candidate(arguments):
         statements[index] = (f"\n {REPLACEMENT_CELL} {instance} (.A({connections['D']}),\n"
                              f"    .Y({connections['Q']}))")
 
+    # SPARE FLOPS
+    # With --spares PREFIX, a scan flop of that name whose D is on a tie-low cell holds 0 from its first edge on, and
+    # one whose output reaches only scan inputs, which scan_en = 0 blocks, has no partner in the RTL. It is read as a
+    # tie-high cell on QN. A spare flop that an ECO has connected to logic stays a flop.
+    tie_low = {net_name(pins[instance]["L"]) for instance, cell in cells.items()
+               if cell.startswith("TIELO") and "L" in pins[instance]}
+    positions = {instance: index for index, statement in enumerate(statements)
+                 for match in [INSTANCE.match(statement)] if match for instance in [match.group(2)]}
+    spares = 0
+    for instance, cell in cells.items():
+        connections = pins[instance]
+        if not arguments.spares or not instance.startswith(arguments.spares) or not SCAN_FLOP.match(cell):
+            continue
+        if net_name(connections.get("D", "")) not in tie_low or "QN" not in connections:
+            continue
+        if scan_path_only(net_name(connections["QN"]), readers, cells, pins):
+            continue
+        statements[positions[instance]] = f"\n TIEHIx1_ASAP7_75t_R {instance} (.H({connections['QN']}))"
+        spares += 1
+
     # GATED MACROS
     # With --gated-macros, a library clock gate whose clock reaches a macro's clk pin through buffers is read as a
     # buffer, so the macro is compared with a free-running clock. That is exact only for a macro that does nothing on
@@ -117,8 +137,6 @@ def candidate(arguments):
                 net = net_name(pins[instance]["A"])
             return net
 
-        positions = {instance: index for index, statement in enumerate(statements)
-                     for match in [INSTANCE.match(statement)] if match for instance in [match.group(2)]}
         for instance, cell in cells.items():
             if not cell.startswith("ICG"):
                 continue
@@ -151,6 +169,7 @@ def candidate(arguments):
 
     Path(arguments.output).write_text(";".join(statements))
     print(f"Lockup latches read as buffers: {len(latches)}")
+    print(f"Spare flops read as tie cells: {spares}")
     if arguments.gated_macros:
         print(f"Macro clock gates read as buffers: {gated}")
 
@@ -297,6 +316,7 @@ def main():
         prepare.add_argument("netlist")
         prepare.add_argument("output")
         prepare.add_argument("--gated-macros", action="store_true")
+        prepare.add_argument("--spares", default="", metavar="PREFIX")
     judge = commands.add_parser("verdict")
     judge.add_argument("folder")
     judge.add_argument("status")
