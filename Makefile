@@ -201,6 +201,8 @@ include scripts/handoff.mk
 include scripts/handshake.mk
 include scripts/grade.mk
 include scripts/lowpower.mk
+include scripts/spares.mk
+include scripts/line_start.mk
 include scripts/clock_reports.mk
 
 # SIGN-OFF
@@ -214,10 +216,11 @@ include scripts/four_state.mk
 OWN_CHECKS = $(shell test -f $(CHECKS_MK) && sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(CHECKS_MK) | sort -u)
 FAILED_LIST = build/signoff/failed.txt
 
-# Release 1.0 is rebuilt first, then the handshake change on its database, and
-# the 1.1 GHz grade and the low-power derivative from the release 1.1 source.
-# The four configurations are signed off, and the own checks run on every
-# layout.
+# Release 1.0 is rebuilt first, then the handshake change on its database, the
+# 1.1 GHz grade and the low-power derivative from the release 1.1 source, the
+# spare-cell base from the derivative's source and the line-start change on
+# its database. The six configurations are signed off, and the own checks run
+# on every layout.
 HS_CONFIG := signoff/$(DESIGN_NAME)_handshake.toml
 HS_SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)_handshake
 RELEASE_FIRST_READ := 12
@@ -243,9 +246,9 @@ GRADE_READBACK_VARS = HANDOFF_DIR=$(GRADE_HANDOFF_DIR) READBACK_DIR=build/handof
   READBACK_CONFIG=$(GRADE_CONFIG) READBACK_NAME=$(DESIGN_NAME)_$(GRADE)
 
 # RELEASED LAYOUTS
-# Releases 1.0, 1.1 and 1.2 (the grade) must rebuild to their released final
-# DEFs, and the floorplan of release 1.0 to the pin list that the grade and
-# the derivative take.
+# Releases 1.0, 1.1, 1.2 (the grade) and 1.3 (the derivative) must rebuild to
+# their released final DEFs, and the floorplan of release 1.0 to the pin list
+# that the later layouts take.
 RELEASE_PINS := flow/release_pins.txt
 
 .PHONY: check-release-defs check-release-defs-cases check-release-pins check-release-pins-cases
@@ -262,33 +265,29 @@ check-release-pins-cases:
 	$(call expect_failure,grep -v '^#' tests/cases/release_pins_moved.txt | diff - $(REPORTS_DIR)/1_floorplan_pins.txt,release_pins,^[<>] apb_clk)
 
 # Releases 1.0 and 1.1 are signed off side by side, then the grade and the
-# derivative, each run on SIGNOFF_CORES cores: three runs at once took more
-# than the machine's 47 GB, and the kernel stopped one. The machine's memory
-# in use is sampled over each pair (build/signoff/memory.txt).
+# derivative, then the spare-cell base and the line-start change, each run on
+# SIGNOFF_CORES cores: three runs at once took more than the machine's 47 GB,
+# and the kernel stopped one. The machine's memory in use is sampled over each
+# pair (build/signoff/memory.txt).
 SIGNOFF_MEMORY = build/signoff/memory.txt
 
-signoff: synth finish handoff handshake grade-place grade lowpower
+# One pair of sign-off runs: labels, configurations and output folders.
+define signoff_pair
+	@signoff run -j $(SIGNOFF_CORES) $(2) --out $(3) > build/signoff/$(1).log 2>&1 & first=$$!; \
+	  signoff run -j $(SIGNOFF_CORES) $(5) --out $(6) > build/signoff/$(4).log 2>&1 & second=$$!; \
+	  $(PYTHON) scripts/memory_peak.py --label "$(7)" --pid $$first --pid $$second --out $(SIGNOFF_MEMORY) & memory=$$!; \
+	  wait $$first || echo "signoff run $(2)" >> $(FAILED_LIST); \
+	  wait $$second || echo "signoff run $(5)" >> $(FAILED_LIST); \
+	  wait $$memory || echo "memory of $(7)" >> $(FAILED_LIST); \
+	  cat build/signoff/$(1).log build/signoff/$(4).log
+endef
+
+signoff: synth finish handoff handshake grade-place grade lowpower spares line-start
 	@mkdir -p build/signoff && rm -f $(FAILED_LIST) $(SIGNOFF_MEMORY) && touch $(FAILED_LIST)
-	@signoff run -j $(SIGNOFF_CORES) signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) > build/signoff/base.log 2>&1 & \
-	  base=$$!; \
-	  signoff run -j $(SIGNOFF_CORES) $(HS_CONFIG) --out $(HS_SIGNOFF_OUT) > build/signoff/handshake.log 2>&1 & \
-	  handshake=$$!; \
-	  $(PYTHON) scripts/memory_peak.py --label "release 1.0 and 1.1" --pid $$base --pid $$handshake \
-	    --out $(SIGNOFF_MEMORY) & memory=$$!; \
-	  wait $$base || echo "signoff run signoff/$(DESIGN_NAME).toml" >> $(FAILED_LIST); \
-	  wait $$handshake || echo "signoff run $(HS_CONFIG)" >> $(FAILED_LIST); \
-	  wait $$memory || echo "memory of release 1.0 and 1.1" >> $(FAILED_LIST); \
-	  signoff run -j $(SIGNOFF_CORES) $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) > build/signoff/grade.log 2>&1 & \
-	  grade=$$!; \
-	  signoff run -j $(SIGNOFF_CORES) $(LP_CONFIG) --out $(LP_SIGNOFF_OUT) > build/signoff/lowpower.log 2>&1 & \
-	  lowpower=$$!; \
-	  $(PYTHON) scripts/memory_peak.py --label "grade and derivative" --pid $$grade --pid $$lowpower \
-	    --out $(SIGNOFF_MEMORY) & memory=$$!; \
-	  wait $$grade || echo "signoff run $(GRADE_CONFIG)" >> $(FAILED_LIST); \
-	  wait $$lowpower || echo "signoff run $(LP_CONFIG)" >> $(FAILED_LIST); \
-	  wait $$memory || echo "memory of the grade and the derivative" >> $(FAILED_LIST); \
-	  cat build/signoff/base.log build/signoff/handshake.log build/signoff/grade.log build/signoff/lowpower.log; \
-	  cat $(SIGNOFF_MEMORY)
+	$(call signoff_pair,base,signoff/$(DESIGN_NAME).toml,$(SIGNOFF_OUT),handshake,$(HS_CONFIG),$(HS_SIGNOFF_OUT),release 1.0 and 1.1)
+	$(call signoff_pair,grade,$(GRADE_CONFIG),$(GRADE_SIGNOFF_OUT),lowpower,$(LP_CONFIG),$(LP_SIGNOFF_OUT),grade and derivative)
+	$(call signoff_pair,spares,$(SP_CONFIG),$(SP_SIGNOFF_OUT),line_start,$(LS_CONFIG),$(LS_SIGNOFF_OUT),spare-cell base and line-start change)
+	@cat $(SIGNOFF_MEMORY)
 	@for check in check-release-defs check-release-defs-cases check-release-pins check-release-pins-cases $(OWN_CHECKS) handoff-readback handoff-readback-cases \
 	    check-equivalence check-equivalence-cases; do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
@@ -310,6 +309,16 @@ signoff: synth finish handoff handshake grade-place grade lowpower
 	    lowpower-abstract lowpower-abstract-cases; do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
 	@$(MAKE) --no-print-directory -f scripts/handoff.mk $(LP_READBACK_VARS) handoff-readback || echo "handoff-readback (lowpower)" >> $(FAILED_LIST)
+	@for check in $(SP_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(SP_CHECK_VARS) $$check || echo "$$check (spares)" >> $(FAILED_LIST); done
+	@for check in check-equivalence-spares spares-abstract; do \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
+	@$(MAKE) --no-print-directory -f scripts/handoff.mk $(SP_READBACK_VARS) handoff-readback || echo "handoff-readback (spares)" >> $(FAILED_LIST)
+	@for check in $(LS_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(LS_CHECK_VARS) $$check || echo "$$check (line_start)" >> $(FAILED_LIST); done
+	@for check in check-equivalence-line-start line-start-abstract line-start-masks; do \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
+	@$(MAKE) --no-print-directory -f scripts/handoff.mk $(LS_READBACK_VARS) handoff-readback || echo "handoff-readback (line_start)" >> $(FAILED_LIST)
 	@if [ -s $(FAILED_LIST) ]; then echo "Failed:"; sed 's/^/  /' $(FAILED_LIST); exit 1; fi
 	@echo "Sign-off runs and own checks passed"
 
@@ -344,13 +353,15 @@ CI_CORES ?= 5
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-base ci-bench ci-early ci-grade ci-lowpower check-flow
-ci: handshake-source grade-source lowpower-source
+ci: handshake-source grade-source lowpower-source spares-source line-start-source
 	@mkdir -p build
 	@status=0; \
 	  { $(MAKE) --no-print-directory ci-grade && $(MAKE) --no-print-directory ci-lowpower; } > build/ci_grade.log 2>&1 & grade=$$!; \
+	  { $(MAKE) --no-print-directory ci-line-start && $(MAKE) --no-print-directory ci-spares; } > build/ci_spares.log 2>&1 & spares=$$!; \
 	  $(MAKE) --no-print-directory ci-base || status=1; \
 	  wait $$grade || { status=1; echo "ci-grade or ci-lowpower failed"; }; \
-	  cat build/ci_grade.log; exit $$status
+	  wait $$spares || { status=1; echo "ci-line-start or ci-spares failed"; }; \
+	  cat build/ci_grade.log build/ci_spares.log; exit $$status
 
 ci-base: ci-bench ci-flow check-flow check-cases handshake-frozen-check-cases
 	$(MAKE) equiv NETLIST=$(PNR_DIR)/4_place.v
