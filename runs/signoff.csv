@@ -72,3 +72,23 @@ siamang_rbf_lowpower,standard_cell_power_mw,13.4268
 siamang_rbf_lowpower,synth_cells,48345
 siamang_rbf_lowpower,timed_endpoints,69248
 siamang_rbf_lowpower,wire_length_um,355130
+siamang_rbf_spares,bench_beam_sums_per_sample,4
+siamang_rbf_spares,bench_psum_latency_cycles,2
+siamang_rbf_spares,bench_register_access_cycles,6
+siamang_rbf_spares,bench_register_first_access_cycles,5
+siamang_rbf_spares,bench_window_access_max_cycles,8
+siamang_rbf_spares,bench_window_access_min_cycles,5
+siamang_rbf_spares,cell_area_um2,9725.95
+siamang_rbf_spares,core_area_um2,39237.7
+siamang_rbf_spares,die_area_um2,40464.7
+siamang_rbf_spares,excepted_endpoints,494
+siamang_rbf_spares,exceptions,10
+siamang_rbf_spares,hold_slack_ns,0.006929
+siamang_rbf_spares,max_delays_ns,1
+siamang_rbf_spares,period_ns,1
+siamang_rbf_spares,power_mw,33.9591
+siamang_rbf_spares,setup_slack_ns,0.061994
+siamang_rbf_spares,standard_cell_power_mw,13.3857
+siamang_rbf_spares,synth_cells,48345
+siamang_rbf_spares,timed_endpoints,69388
+siamang_rbf_spares,wire_length_um,355838
