@@ -130,6 +130,38 @@ if {$step eq "load"} {
     [$block findNet $name] setDoNotTouch 1
   }
 
+  # SUPPLY PINS
+  # The DEF gives the supply pins first, while the base made them after the
+  # signal pins. They are made again at the end, so that the abstract lists
+  # its pins in release 1.1's order.
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set io_type [$bterm getIoType]
+    set sig_type [$bterm getSigType]
+    set special [$bterm isSpecial]
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+      set boxes [lmap box [$bpin getBoxes] {list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+      lappend pins [list [$bpin getPlacementStatus] $boxes]
+    }
+    odb::dbBTerm_destroy $bterm
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType $io_type
+    $bterm setSigType $sig_type
+    if {$special} {
+      $bterm setSpecial
+    }
+    foreach pin $pins {
+      lassign $pin status boxes
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        odb::dbBox_create $bpin {*}$box
+      }
+      $bpin setPlacementStatus $status
+    }
+  }
+
   # The database is written before extraction, which drops the router's patches.
   write_db $results/6_eco.odb
 
