@@ -63,12 +63,13 @@ runs/siamang_rbf_line_start_layout.png: $(LS_PNR)/7_final.png
 
 # OWN CHECKS
 # The change keeps the base's cells and places, so the utilization check reads
-# the base's placed database.
+# the base's placed database. The four-state runs take the patched RTL.
 LS_SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)_line_start
 LS_CHECK_VARS = CHECK_DIR=build/scripts_line_start FANOUT_DB=$(LS_PNR)/7_final.odb VT_DESIGN=$(LS_PNR)/final.def \
   UTIL_DB=$(SP_PNR)/4_place.odb BALANCE_DB=$(LS_PNR)/7_final.odb BALANCE_SPEF=$(LS_PNR)/7_final_slow.spef \
   CLOCK_DEF=$(LS_PNR)/final.def CLOCK_SPEF=$(LS_PNR)/7_final_slow.spef LATENCY_NETLIST=$(LS_PNR)/final.v \
-  SCAN_NETLIST=$(LS_PNR)/final.v LATENCY_FIRST_READ=$(RELEASE_FIRST_READ) FOUR_STATE_HS_NETLIST=$(LS_PNR)/final.v
+  SCAN_NETLIST=$(LS_PNR)/final.v LATENCY_FIRST_READ=$(RELEASE_FIRST_READ) FOUR_STATE_HS_NETLIST=$(LS_PNR)/final.v \
+  FOUR_STATE_SRC=$(LS_SRC)
 LS_OWN_CHECKS = $(LP_OWN_CHECKS)
 LS_READBACK_VARS = HANDOFF_DIR=$(LS_HANDOFF_DIR) READBACK_DIR=build/handoff_readback_line_start \
   READBACK_CONFIG=$(LS_CONFIG) READBACK_NAME=$(DESIGN_NAME)_line_start

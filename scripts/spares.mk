@@ -57,12 +57,14 @@ runs/siamang_rbf_spares_layout.png: $(SP_PNR)/7_final_spares.png
 	convert $< -resize 600x -colors 128 $@
 
 # OWN CHECKS
-# The derivative's checks on the base's layout, at the release period.
+# The derivative's checks on the base's layout, at the release period, the
+# four-state runs on release 1.3's RTL and the base's netlist.
 SP_SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)_spares
 SP_CHECK_VARS = CHECK_DIR=build/scripts_spares FANOUT_DB=$(SP_PNR)/7_final.odb VT_DESIGN=$(SP_PNR)/final.def \
   UTIL_DB=$(SP_PNR)/4_place.odb BALANCE_DB=$(SP_PNR)/7_final.odb BALANCE_SPEF=$(SP_PNR)/7_final_slow.spef \
   CLOCK_DEF=$(SP_PNR)/final.def CLOCK_SPEF=$(SP_PNR)/7_final_slow.spef LATENCY_NETLIST=$(SP_PNR)/final.v \
-  SCAN_NETLIST=$(SP_PNR)/final.v LATENCY_FIRST_READ=$(RELEASE_FIRST_READ) FOUR_STATE_HS_NETLIST=$(SP_PNR)/final.v
+  SCAN_NETLIST=$(SP_PNR)/final.v LATENCY_FIRST_READ=$(RELEASE_FIRST_READ) FOUR_STATE_HS_NETLIST=$(SP_PNR)/final.v \
+  FOUR_STATE_SRC=$(SP_SRC)
 SP_OWN_CHECKS = $(LP_OWN_CHECKS)
 SP_READBACK_VARS = HANDOFF_DIR=$(SP_HANDOFF_DIR) READBACK_DIR=build/handoff_readback_spares \
   READBACK_CONFIG=$(SP_CONFIG) READBACK_NAME=$(DESIGN_NAME)_spares
