@@ -271,6 +271,9 @@ check-release-pins-cases:
 # pair (build/signoff/memory.txt).
 SIGNOFF_MEMORY = build/signoff/memory.txt
 
+# LS_SIGNOFF_FLAGS=--release runs the change's sign-off with the release bars.
+LS_SIGNOFF_FLAGS ?=
+
 # One pair of sign-off runs: labels, configurations and output folders.
 define signoff_pair
 	@signoff run -j $(SIGNOFF_CORES) $(2) --out $(3) > build/signoff/$(1).log 2>&1 & first=$$!; \
@@ -286,7 +289,7 @@ signoff: synth finish handoff handshake grade-place grade lowpower spares line-s
 	@mkdir -p build/signoff && rm -f $(FAILED_LIST) $(SIGNOFF_MEMORY) && touch $(FAILED_LIST)
 	$(call signoff_pair,base,signoff/$(DESIGN_NAME).toml,$(SIGNOFF_OUT),handshake,$(HS_CONFIG),$(HS_SIGNOFF_OUT),release 1.0 and 1.1)
 	$(call signoff_pair,grade,$(GRADE_CONFIG),$(GRADE_SIGNOFF_OUT),lowpower,$(LP_CONFIG),$(LP_SIGNOFF_OUT),grade and derivative)
-	$(call signoff_pair,spares,$(SP_CONFIG),$(SP_SIGNOFF_OUT),line_start,$(LS_CONFIG),$(LS_SIGNOFF_OUT),spare-cell base and line-start change)
+	$(call signoff_pair,spares,$(SP_CONFIG),$(SP_SIGNOFF_OUT),line_start,$(LS_CONFIG) $(LS_SIGNOFF_FLAGS),$(LS_SIGNOFF_OUT),spare-cell base and line-start change)
 	@cat $(SIGNOFF_MEMORY)
 	@for check in check-release-defs check-release-defs-cases check-release-pins check-release-pins-cases $(OWN_CHECKS) handoff-readback handoff-readback-cases \
 	    check-equivalence check-equivalence-cases; do \
