@@ -52,6 +52,27 @@ siamang_rbf_handshake,setup_slack_ns,0.049049
 siamang_rbf_handshake,synth_cells,50389
 siamang_rbf_handshake,timed_endpoints,68888
 siamang_rbf_handshake,wire_length_um,360257
+siamang_rbf_line_start,bench_beam_sums_per_sample,4
+siamang_rbf_line_start,bench_held_start_to_sum_cycles,22
+siamang_rbf_line_start,bench_psum_latency_cycles,2
+siamang_rbf_line_start,bench_register_access_cycles,6
+siamang_rbf_line_start,bench_register_first_access_cycles,5
+siamang_rbf_line_start,bench_window_access_max_cycles,8
+siamang_rbf_line_start,bench_window_access_min_cycles,5
+siamang_rbf_line_start,cell_area_um2,9725.95
+siamang_rbf_line_start,core_area_um2,39237.7
+siamang_rbf_line_start,die_area_um2,40464.7
+siamang_rbf_line_start,excepted_endpoints,494
+siamang_rbf_line_start,exceptions,10
+siamang_rbf_line_start,hold_slack_ns,0.006929
+siamang_rbf_line_start,max_delays_ns,1
+siamang_rbf_line_start,period_ns,1
+siamang_rbf_line_start,power_mw,33.9593
+siamang_rbf_line_start,setup_slack_ns,0.061994
+siamang_rbf_line_start,standard_cell_power_mw,13.3859
+siamang_rbf_line_start,synth_cells,48401
+siamang_rbf_line_start,timed_endpoints,69390
+siamang_rbf_line_start,wire_length_um,355867
 siamang_rbf_lowpower,bench_beam_sums_per_sample,4
 siamang_rbf_lowpower,bench_psum_latency_cycles,2
 siamang_rbf_lowpower,bench_register_access_cycles,6
