@@ -373,3 +373,85 @@ shift and capture, and the latencies held up.
      - the sign-off's ``mutants`` check on the derivative, which passed in
        ``lowpower_signoff`` with the one survivor of the releases
        (the inverted clock at the gate of the steering word of pair 53)
+
+Spare cells and the line-start change after release 1.3
+-------------------------------------------------------
+
+The spare-cell base and the line-start change were reviewed in the same way,
+by a reviewer who had the requirements, the plan with the change, and the
+released sequencer RTL, testbench, model, layout stage scripts and run
+records, and who worked single and held line starts, resets, scan, the grid
+check, the spare placement and the budgets through it. The review gave S1 to
+S5, which are this change's cases and not the S1 to S3 of the plan's review
+above. Single-cycle strobes,
+resets across a pulse, the four-state start, the ``line_start`` setup budget,
+hold on the new pin path, scan counts and balance, the power of the spare
+flops and the kinds kept by the metal-only change held up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The released ``multiline`` run starts lines at ``s`` and ``s + 1``.
+       Release 1.3 and the model take both and send the second line's first
+       sum at ``s + O + 23``. With the change the two cycles are one pulse,
+       the first line runs and its sum comes at ``s + O + 22``, so the model
+       reports an unexpected and a missing sum. Patching only the model
+       would leave the run's later line starts a cycle off its grid.
+     - high
+     - The specification and the interface notes state that strobes in
+       consecutive cycles are one pulse. The bench patch moves the run's
+       second strobe to ``s + 2``, and its later line starts with it, and
+       lists the run as changed.
+     - the patched ``multiline`` run and the held-pulse runs (2, 3, 6 and
+       30 cycles, idle and while a line runs)
+   * - S2
+     - With the sequencer on an unrelated clock and a synchronizer in front
+       of the slices, the first high cycle of a pulse moves by one with the
+       clocks' phase. A line 150 frames later then starts at ``t + 3751``
+       or ``t + 3749``, sets ``OFF_GRID`` and cuts the old frame, whatever
+       the pulse width.
+     - high
+     - None in the design, which serves a sequencer in the ``clk`` domain.
+       The integration notes require ``line_start`` synchronous to ``clk``,
+       with the first high cycle of each pulse a whole number of frames
+       after the previous one's, and state that a slipped pulse is off-grid
+       as specified.
+     - the integration notes (Line start and stream), and the held-pulse
+       run whose first cycle is one cycle off the grid, which expects
+       ``OFF_GRID``
+   * - S3
+     - The placement stage removes the bank-channel keep-outs only after the
+       stitch and the ``scan_en`` tree, and the legalizer takes any blockage
+       as hard. Legalizing the spares on their own there would push the
+       lanes' read stages out of the channels or fail the placement check
+       on the taps.
+     - low
+     - Clusters go on free spans found by query and are fixed there. The
+       stage's one detailed placement legalizes the other cells around them.
+     - the spare base's placement and its floorplan check
+   * - S4
+     - A grid laid from the core's corner puts both columns near the channel
+       of banks 0 and 1 inside the banks, and leaves that channel, with
+       lanes 0 and 1's bank read stage and SRAM input hold paths, about
+       56 um from a cluster.
+     - low
+     - Columns stand in the channels between the banks, with further
+       columns between and outside them (specification, Spare cells).
+     - the table of the distance from every logic cell to its nearest
+       cluster in the base's run record (``runs/spares_base.rst``)
+   * - S5
+     - After a scan shift every flop holds scan data, ``line_start_previous``
+       too, and the plan relied on a core reset after scan test that the
+       specification did not require.
+     - low
+     - The specification's test section requires a core reset after every
+       scan test before functional use.
+     - the specification (Test), and the scan shift check, which ends with
+       a core reset

@@ -97,10 +97,17 @@ whole line, and its part of every beam sum then follows the old parameters.
 Line start and stream
 ---------------------
 
-- ``line_start`` is a one-cycle strobe in the ``clk`` domain at the transmit.
+- ``line_start`` is synchronous to ``clk`` and high at the transmit. Releases
+  up to 1.3 and the spare-cell base take every high cycle as a line start, so for
+  them it must be a one-cycle strobe. The line-start change takes a pulse of
+  any length as one line start, in its first high cycle (`Release 1.4`_).
 - Successive line starts must be a whole number of 25-cycle frames apart, as
-  the transmit is locked to the 40 MHz sample clock. An off-grid line start
-  re-phases the grid, cuts the current frame and sets ``STATUS.OFF_GRID``.
+  the transmit is locked to the 40 MHz sample clock. With the line-start
+  change this holds for the first high cycle of each pulse against the
+  previous pulse's first high cycle. An off-grid line start re-phases the
+  grid, cuts the current frame and sets ``STATUS.OFF_GRID``. A pulse whose
+  first cycle has slipped, for example by one cycle through a synchronizer
+  from another clock, is off-grid as specified.
 - The deserializer restarts every channel's beat grid at the transmit and
   sets TDATA bit 60 on the first beat of each channel in the line. That beat
   carries the line-relative samples 0 to 4.
@@ -572,6 +579,66 @@ derivative's views drop into the same floorplan and the hook-up of
 - Scan. ``scan_en`` drives the test enables of every clock gate, the SRAM
   gates and those inferred by synthesis included, through its own tree. The
   port, its budget and the 32 chains are those of `Test`_.
+
+Release 1.4
+-----------
+
+Release 1.4 has two configurations. The spare-cell base is the derivative's
+source laid out again with clusters of spare cells (specification, Spare
+cells), with the function of release 1.3. The line-start change is a
+metal-only change on the routed base that takes a held ``line_start`` pulse
+as one line start (specification, Line-start pulses). Both layouts keep the
+outline, ports, pins and pin order of release 1.1, so their views drop into
+release 1.1's floorplan and the hook-up of `Cascade`_ stands. The base's
+sign-off holds them in its ``[frozen]`` table against the release 1.1 final
+DEF, and the change's sign-off against the base's final DEF, together with
+the base layers and the clock tree.
+
+A chip whose transmit sequencer holds ``line_start`` for its pulsers needs
+the line-start change. With one-cycle strobes the two configurations behave
+alike, and the conditions on ``line_start`` are those of `Line start and
+stream`_.
+
+Mask layers of the line-start change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layers that the change alters are listed by layer from the GDS files of
+the base and of the change (``make line-start-masks``, an XOR of the two files
+layer by layer, in ``build/pnr_line_start/reports/mask_layers.txt``). Eight
+masks change, from M2 to M5 with the vias between them. Every other layer of
+the two files is the same, the wells, fins, gates, active, the threshold
+implants, M1 and the upper metals included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer (GDS)
+     - Shapes that differ
+     - Area that differs (um2)
+   * - M2 (20/0)
+     - 36
+     - 0.157
+   * - V1 (21/0)
+     - 14
+     - 0.005
+   * - V2 (25/0)
+     - 22
+     - 0.007
+   * - M3 (30/0)
+     - 36
+     - 0.478
+   * - V3 (35/0)
+     - 6
+     - 0.003
+   * - M4 (40/0)
+     - 11
+     - 0.347
+   * - V4 (45/0)
+     - 2
+     - 0.001
+   * - M5 (50/0)
+     - 3
+     - 0.003
 
 Estimates and what was not checked
 ----------------------------------

@@ -80,7 +80,7 @@ Ports
    * - ``line_start``
      - in
      - 1
-     - one-cycle strobe at each transmit
+     - strobe at each transmit (`Line start`_)
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - in
      - 1 each
@@ -161,6 +161,12 @@ cycles ``psum_in`` is ignored.
 Line start
 ~~~~~~~~~~
 
+Releases up to 1.3 and the spare-cell base take every high cycle of
+``line_start`` as a line start. The line-start change, the second configuration of release
+1.4, takes only the first cycle of a pulse, a high cycle after a low one, and
+``t`` is then that cycle. The first table holds for a line start in every
+configuration, and the second gives how a pulse is taken.
+
 .. list-table::
    :header-rows: 1
 
@@ -179,6 +185,32 @@ Line start
      - the active set is kept
    * - ``line_start`` during a core reset
      - ignored
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pulse at the pin
+     - Line-start change
+     - Release 1.3 and the spare-cell base
+   * - high for one cycle
+     - one line start
+     - one line start
+   * - high for ``k`` cycles (two line starts one cycle apart are such a
+       pulse)
+     - one line start, in the first cycle
+     - ``k`` line starts, so the schedule starts at ``t + k - 1 + 10 + O``.
+       While a line runs, the second cycle sets ``STATUS.OFF_GRID``.
+   * - two pulses with at least one low cycle between them
+     - two line starts, each restarting the counters at its own ``R(0, 0)``
+       even when they are fewer than ``10 + O`` cycles apart
+     - the same, for every high cycle
+   * - starting during a core reset
+     - the whole pulse is ignored, also its cycles after the reset ends
+     - the cycles during the reset are ignored, and each high cycle after it
+       is a line start
+   * - starting in the first cycle after a core reset
+     - one line start in that cycle
+     - a line start in that cycle and in each later high cycle
 
 Registers
 ---------

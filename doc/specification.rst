@@ -11,7 +11,9 @@ flat, on ASAP7, and closes at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 A second speed grade builds the same slice for 1.1 GHz, for a front end that
 samples at 44 MSPS (`The 1.1 GHz grade`_). A low-power derivative of release
 1.1 gates the SRAM and register clocks at 1.0 GHz (`The low-power
-derivative`_).
+derivative`_). Release 1.4 lays the derivative out again with spare cells
+(`Spare cells`_), and its second configuration changes the line-start strobe
+in metal on that layout (`Line-start pulses`_).
 
 The ports and registers are tabulated in the interface notes
 (``interface.rst``). What the chip must provide is in the integration notes
@@ -65,7 +67,8 @@ Frames and slots
 
 A frame is 25 ``clk`` cycles, numbered as slots 0 to 24. Every lane keeps its
 own slot counter, and all eight counters run in step. The transmit sequencer
-pulses ``line_start`` for one cycle at each transmit. Let ``t`` be the cycle
+raises ``line_start`` at each transmit, for one cycle, or for a longer pulse
+with the line-start change (`Line-start pulses`_). Let ``t`` be the cycle
 in which ``line_start`` is high at the pin and ``O`` the frame offset
 (``CONTROL.OFFSET``, sampled in cycle ``t``). Slot ``s`` of frame ``n`` of
 the new line is then the cycle::
@@ -82,6 +85,53 @@ fewer than ``10 + O`` cycles apart each restart the counters, at their own
 
 After a core reset the slice is idle: no pair is read and ``psum_out`` sends
 nothing until the first ``line_start``.
+
+Line-start pulses
+~~~~~~~~~~~~~~~~~
+
+The chip's transmit sequencer drives the pulsers and the four slices from one
+``line_start`` wire, and the pulsers need a trigger of several nanoseconds, so
+the sequencer may hold the strobe high for several cycles. Releases up to 1.3
+and the spare-cell base of release 1.4 take every high cycle as a line start of
+its own, so a pulse of ``k`` cycles restarts the counters ``k`` times. The
+line-start change, the second configuration of release 1.4, takes one line
+start per pulse, in its first cycle, and ``t`` above is then the first high
+cycle of the pulse. In the change:
+
+- A pulse of any length is one line start. Strobes in consecutive cycles are
+  one pulse, so two line starts one cycle apart, which release 1.3 takes as
+  two, are now one.
+- Pulses with at least one low cycle between them are separate line starts,
+  and the rule above holds for them: line starts fewer than ``10 + O``
+  cycles apart each restart the counters.
+- A pulse whose first cycle falls in a core reset is ignored whole, also in
+  its cycles after the reset ends.
+- A pulse that starts in the first cycle after a core reset is taken.
+
+A one-cycle strobe behaves exactly as in release 1.3, so every figure and
+latency of this specification holds for single-cycle strobes.
+
+The change adds one register to ``rbf_sequencer`` and gives the pin registers
+a new next value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset
+     - Next value
+   * - ``line_start_previous``
+     - none
+     - ``line_start_pin``, in every cycle
+   * - ``start_seen`` (five copies)
+     - cleared, as before
+     - ``line_start_pin && !line_start_previous`` (``line_start_pin`` before
+       the change)
+
+``line_start_previous`` follows the pin during a core reset too, which is
+what drops the rest of a pulse that began in the reset. It is unknown after
+power-up until the first ``clk`` edge, and ``clk`` runs during reset, so it is
+known by the time the core reset ends.
 
 Frame counter and depth
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -553,6 +603,13 @@ the ``apb_clk`` domain to the ``clk`` domain does so through a lockup latch.
 No chain ends on a synchronizer's first stage. The RTL declares the scan
 ports and ties ``scan_out`` low until the chains are stitched.
 
+A core reset must follow every scan test before functional use. After a
+shift every flop holds scan data, ``line_start_previous`` of the line-start
+change included. The reset clears the control state, and
+``line_start_previous`` takes the pin's value during it. A core reset keeps
+the parameter sets, which then hold scan data too, so they must be written
+and committed again.
+
 Physical plan
 -------------
 
@@ -620,6 +677,133 @@ that would come within one track of the grid's M5 straps, or on M4 of the via
 pads where those straps meet the rails, moves on by a track. No later stage
 moves a pin, and the floorplan check holds the placed and the final layout to
 the floorplan's pin list.
+
+Spare cells
+-----------
+
+A slice is hardened inside the imaging SoC, so a fault found after the masks
+are made is mended in metal where it can be. Such a change keeps the base
+layers (wells, implants, poly, and every cell and its place) and can only
+rewire cells that the layout already holds. The spare-cell base of release
+1.4 is the derivative's source, unchanged, laid out again with clusters of
+spare cells, and the line-start change (`Line-start pulses`_) is the first
+change made with them. The settings are in ``flow/spare_base.tcl``, and the
+placement stage runs ``flow/spares.tcl`` after global placement.
+
+Cluster content
+~~~~~~~~~~~~~~~
+
+We sized a cluster for the changes that the slice is likely to need: a term
+in a decode, a register bit with a load mux, and a delay for setup or hold
+repair. A metal-only change cannot add a buffer, so the delay cells must be
+in place beforehand. The library has no 2:1 mux cell, so an AO22 with one of
+the cluster's inverters on the select serves as one. Every spare is an RVT
+cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - register bit (scan flop)
+   * - ``AO22x1``
+     - 1
+     - load mux, with an ``INVx1`` on the select
+   * - ``NAND2xp5``, ``NOR2xp33``, ``AND2x2``, ``OR2x2``
+     - 1 each
+     - decode term
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - decode term of three inputs
+   * - ``INVx1``
+     - 2
+     - polarity, mux select
+   * - ``BUFx4``
+     - 1
+     - setup repair
+   * - ``HB1xp67``
+     - 2
+     - hold repair (delay cell)
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - ties for the unused inputs
+
+The 16 cells of a cluster stand side by side in two neighbouring rows, each
+row about half their total width long.
+
+Count and grid
+~~~~~~~~~~~~~~
+
+We place one cluster for about every 30 x 30 um of the L-shaped core
+(``spare_pitch``), so that a change finds spares within about 25 um of the
+logic that it mends. The core of 29,428 um2 holds about 33 such squares. The
+trial placement of the base gave 35 clusters of 16 cells, 560 cells in all,
+about 1% of the 53,109 placed cells of the release 1.3 layout.
+
+The grid is laid from the floorplan. A grid from the core's corner would put
+the columns nearest the channel of banks 0 and 1 inside the banks, and leave
+that channel, which holds the bank read stages and SRAM input hold paths of
+lanes 0 and 1, about 56 um from a cluster.
+
+- Columns stand in the four channels between the banks, at x = 28.9 and
+  82.6 um in the upper arm and x = 172.1 and 225.8 um in the lower arm.
+- The gap between two neighbouring channels is cut into equal parts about one
+  pitch wide, with a column at each cut, so channels more than 1.5 pitches
+  apart get a column between them.
+- One more column stands halfway between the core edge and the outer channel
+  on each side where that gap exceeds 0.75 pitch.
+- Rows cut the height of each arm into equal bands about one pitch high, with
+  a grid point in the middle of each band: five over the full core height
+  west of the notch, and three over the lower arm under it.
+- A grid point inside a macro is dropped.
+
+Each grid point takes the free span of two rows within 6 um of it
+(``spare_search``) that overlaps the least cell area of global placement, the
+nearer span winning between equals. A site is free when no fixed cell, macro
+halo or hard blockage covers it. The grid points between banks 1 and 2 and
+between banks 5 and 6 have no free span and get no cluster.
+
+The clusters are placed after global placement and fixed there, before the
+scan stitch and the clock tree, so the stitch and the tree builder take the
+spare flops like any other flop. They are not legalized on their own. While
+the bank-channel keep-outs stand the legalizer takes every blockage as hard
+and would push the lanes' read stages out of the channels, so the stage's one
+detailed placement legalizes the other cells around the clusters.
+
+Ties and flops
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Connection
+   * - inputs of ``AND2x2`` and ``NAND2xp5``
+     - the cluster's ``TIEHIx1``
+   * - inputs of every other spare gate
+     - the cluster's ``TIELOx1``
+   * - outputs of the spare gates
+     - open
+   * - flop ``CLK``
+     - ``clk`` on the free-running tree, never behind a clock gate
+   * - flop ``D``
+     - the cluster's ``TIELOx1``
+   * - flop ``SE``
+     - ``scan_en``
+   * - flop ``SI`` and output
+     - the scan chain
+
+The spare gates, the tie cells and their nets are ``dont_touch``, so no
+repair stage sizes, moves or removes them. A change that takes a spare flop
+finds it on the free-running tree and needs no enable rewired. The spare
+flops are stitched into the 32 chains, which stay within one flop of each
+other. With ``D`` low a spare flop is a constant register that feeds only
+the scan path. The 70 spare flops take 85 uW of clock power on the sustained
+workload, 1.22 uW a flop, in the base's sign-off run
+(``runs/spares_base.rst``).
 
 RTL freeze
 ----------

@@ -200,3 +200,22 @@ draw, which is not a layout run, is recorded in ``mutants_seed2.rst``.
      - 0
      - 0
      - 9,765.6 um2 of cells, 54,942 placed cells (grade)
+   * - `spares_signoff <spares_base.rst>`_
+     - release 1.3 source, flow of ecfbda8
+     - spare-cell base, full sign-off with ``--record``, SIGNOFF PASS
+     - +62.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 9,726.0 um2 of cells, 54,091 placed cells, 560 spare cells, 916 hold
+       buffers
+   * - `line_start_signoff <line_start_eco.rst>`_
+     - patched source, stage of ecfbda8 on the base above
+     - line-start change, full sign-off with ``--record``, SIGNOFF PASS
+     - +62.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 0 cells added, removed, moved or resized; 6 nets rerouted
