@@ -25,7 +25,7 @@ equivalence_comma := ,
 
 .PHONY: check-equivalence check-equivalence-handshake check-equivalence-grade check-equivalence-cases \
   check-equivalence-lowpower check-equivalence-lowpower-release check-equivalence-lowpower-gated \
-  check-equivalence-gates-cases check-equivalence-spares check-equivalence-line-start
+  check-equivalence-gates-cases check-equivalence-spares check-equivalence-line-start check-equivalence-spares-cases
 
 # REFERENCE
 # The reference holds the flip-flops of its own synthesis run, and bits that synthesis removed are wires or
@@ -159,3 +159,18 @@ check-equivalence-gates-cases: build/equivalence/lowpower/report.json
 	@grep 'is not the chip enable' $(EQUIV_GATES_CASE)/enable_moved.log \
 	  && echo "Equivalence case enable_moved: fails, as it must"
 
+
+# Of the three spare flops of the small case, only the one with D on the tie-low cell and its output on scan inputs
+# alone may be read as a tie cell; the one with D on the tie-high cell and the one read by a spare gate stay flops.
+check-equivalence-spares-cases: tests/cases/spares_small.v
+	@mkdir -p $(EQUIV_CASE_DIR)/spares_small
+	@python3 $(EQUIV_CHECK_SCRIPT) candidate --top spare_case --spares spare_ $< $(EQUIV_CASE_DIR)/spares_small/net.v \
+	    > $(EQUIV_CASE_DIR)/spares_small/candidate.log 2>&1 \
+	    || { cat $(EQUIV_CASE_DIR)/spares_small/candidate.log; echo "Equivalence case spares_small: FAIL, not prepared"; exit 1; }
+	@grep -q 'Spare flops read as tie cells: 1$$' $(EQUIV_CASE_DIR)/spares_small/candidate.log \
+	    && grep -q 'TIEHIx1_ASAP7_75t_R spare_flop_a ' $(EQUIV_CASE_DIR)/spares_small/net.v \
+	    && grep -q 'SDFHx1_ASAP7_75t_R spare_flop_b ' $(EQUIV_CASE_DIR)/spares_small/net.v \
+	    && grep -q 'SDFHx1_ASAP7_75t_R spare_flop_c ' $(EQUIV_CASE_DIR)/spares_small/net.v \
+	    || { cat $(EQUIV_CASE_DIR)/spares_small/candidate.log; \
+	         echo "Equivalence case spares_small: FAIL, a spare flop with D high or a reader was read as a tie cell"; exit 1; }
+	@echo "Equivalence case spares_small: the flops with D high and with a reader stay flops, as they must"
