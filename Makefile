@@ -314,7 +314,7 @@ signoff: synth finish handoff handshake grade-place grade lowpower spares line-s
 	@$(MAKE) --no-print-directory -f scripts/handoff.mk $(LP_READBACK_VARS) handoff-readback || echo "handoff-readback (lowpower)" >> $(FAILED_LIST)
 	@for check in $(SP_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $(SP_CHECK_VARS) $$check || echo "$$check (spares)" >> $(FAILED_LIST); done
-	@for check in check-equivalence-spares spares-abstract; do \
+	@for check in check-equivalence-spares check-equivalence-spares-cases spares-abstract; do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
 	@$(MAKE) --no-print-directory -f scripts/handoff.mk $(SP_READBACK_VARS) handoff-readback || echo "handoff-readback (spares)" >> $(FAILED_LIST)
 	@for check in $(LS_OWN_CHECKS); do \

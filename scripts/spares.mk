@@ -81,12 +81,13 @@ spares-abstract: $(SP_HANDOFF_DIR)/$(DESIGN_NAME).lef $(HS_HANDOFF_DIR)/$(DESIGN
 	cmp $^ && echo "Abstract: $< equals release 1.1's"
 
 # CONTINUOUS INTEGRATION
-# The base's lock and design checks, its flow through placement with the spare
-# stage and the flow checks, the proof of its placed netlist and its early
-# sign-off on the placed DEF.
+# The base's lock and design checks, the bad input of the spare-flop reading,
+# its flow through placement with the spare stage and the flow checks, the
+# proof of its placed netlist and its early sign-off on the placed DEF.
 .PHONY: ci-spares
 ci-spares: spares-place
 	signoff run -j 2 $(SP_CONFIG) --only lock,design --out build/signoff_ci_spares_design
+	$(MAKE) --no-print-directory check-equivalence-spares-cases
 	$(SP_MAKE) check-flow
 	$(SP_MAKE) equiv NETLIST=$(SP_PNR)/4_place.v EQUIV_DIR=build/equiv_spares
 	signoff run -j $(CI_CORES) $(SP_CONFIG) --early $(SP_PNR)/4_place.def --out build/signoff_ci_spares_early
