@@ -108,10 +108,15 @@ if {$step eq "route"} {
   puts "ECO: $held nets held as special wiring"
 
   # ROUTING
-  set_routing_layers -signal $signal_layers -clock $clock_layers
+  # The changed nets keep to the change's layer range, so that every mask
+  # outside it stays the base's.
+  set change_layers [expr {[info exists ::env(LINE_START_LAYERS)] ? $::env(LINE_START_LAYERS) : $signal_layers}]
+  lassign [split $change_layers -] change_bottom change_top
+  puts "ECO: changed nets routed on $change_bottom to $change_top"
+  set_routing_layers -signal $change_layers -clock $clock_layers
   global_route
-  detailed_route -output_drc $reports/6_line_start_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-    -no_timing -verbose 1
+  detailed_route -output_drc $reports/6_line_start_drc.rpt -bottom_routing_layer $change_bottom \
+    -top_routing_layer $change_top -no_timing -verbose 1
   write_def $routed_def
   exit
 }
@@ -168,6 +173,7 @@ if {$step eq "load"} {
   # WIRING CHECKS
   set faults [check_wiring]
   set antennas [check_antennas -report_file $reports/6_line_start_antenna.rpt]
+  # The check covers every signal layer of the design, not only the change's.
   set_routing_layers -signal $signal_layers -clock $clock_layers
   detailed_route -check_only -output_drc $reports/6_line_start_check_drc.rpt -bottom_routing_layer M2 \
     -top_routing_layer M7

@@ -29,15 +29,25 @@ line-start-synth: line-start-source
 # Reads the routed base, connects spare cells, repairs with spare buffers only
 # and routes the changed nets with every other wire held. The flow's own rules
 # for this folder stand when make runs inside it for finishing and views.
+# LS_LAYERS is the range of layers on which the changed nets are routed. It
+# is kept here rather than in the settings files because every stage of the
+# base reads those, so a change there would rebuild the base.
+LS_LAYERS ?= M2-M7
+
 ifneq ($(PNR_DIR),$(LS_PNR))
+$(LS_PNR)/6_eco_layers.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(LS_LAYERS) | cmp -s - $@ || echo $(LS_LAYERS) > $@
+
 $(LS_PNR)/6_eco.stamp: $(LS_BASE_DB) $(SP_PNR)/7_final_slow.spef $(SP_PNR)/7_final_fast.spef $(SDC_FILE) $(STAGE_INPUTS) \
-    $(SP_SETTINGS) flow/line_start.tcl scripts/eco_splice.py FORCE
+    $(SP_SETTINGS) flow/line_start.tcl scripts/eco_splice.py $(LS_PNR)/6_eco_layers.txt FORCE
 	$(update_stamp)
 
 $(LS_PNR)/6_eco.odb: $(LS_PNR)/6_eco.stamp
 	@mkdir -p $(LS_PNR)/logs $(LS_PNR)/reports
 	$(STAGE_ENV) RESULTS_DIR=$(LS_PNR) REPORTS_DIR=$(LS_PNR)/reports LAYOUT_SETTINGS=$(SP_SETTINGS) \
-	  LINE_START_BASE=$(LS_BASE_DB) $(ROUTER_RUN) flow/line_start.tcl > $(LS_PNR)/logs/6_eco.log 2>&1 \
+	  LINE_START_BASE=$(LS_BASE_DB) LINE_START_LAYERS=$(LS_LAYERS) $(ROUTER_RUN) flow/line_start.tcl \
+	  > $(LS_PNR)/logs/6_eco.log 2>&1 \
 	  || { tail -20 $(LS_PNR)/logs/6_eco.log; exit 1; }
 	@grep -h -E '^ECO' $(LS_PNR)/logs/6_eco.log
 
