@@ -80,7 +80,7 @@ LS_CHECK_VARS = CHECK_DIR=build/scripts_line_start FANOUT_DB=$(LS_PNR)/7_final.o
   CLOCK_DEF=$(LS_PNR)/final.def CLOCK_SPEF=$(LS_PNR)/7_final_slow.spef LATENCY_NETLIST=$(LS_PNR)/final.v \
   SCAN_NETLIST=$(LS_PNR)/final.v LATENCY_FIRST_READ=$(RELEASE_FIRST_READ) FOUR_STATE_HS_NETLIST=$(LS_PNR)/final.v \
   FOUR_STATE_SRC=$(LS_SRC)
-LS_OWN_CHECKS = $(LP_OWN_CHECKS)
+LS_OWN_CHECKS = $(LP_OWN_CHECKS) line-start-clock-spacing line-start-clock-spacing-cases
 LS_READBACK_VARS = HANDOFF_DIR=$(LS_HANDOFF_DIR) READBACK_DIR=build/handoff_readback_line_start \
   READBACK_CONFIG=$(LS_CONFIG) READBACK_NAME=$(DESIGN_NAME)_line_start
 
@@ -99,8 +99,33 @@ line-start-masks: $(SP_PNR)/final.gds $(LS_PNR)/final.gds scripts/mask_layers.py
 	$(KLAYOUT) -zz -r scripts/mask_layers.py -rd base=$(SP_PNR)/final.gds -rd change=$(LS_PNR)/final.gds \
 	  -rd names=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$(LS_PNR)/reports/mask_layers.txt
 
+# CLOCK SPACING
+# The changed nets against every clock wire of the change's final DEF. A pair
+# below the LEF's spacing fails. The tree's double spacing is reported but not
+# held, since the clock wires lose their rule while the changed nets route.
+LS_CLOCK_PORTS := clk apb_clk
+LS_TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+LS_SPACING = $(PYTHON) scripts/clock_spacing.py
+
+.PHONY: line-start-clock-spacing line-start-clock-spacing-cases
+line-start-clock-spacing:
+	@mkdir -p $(LS_PNR)/reports
+	@$(LS_SPACING) $(LS_PNR)/final.def $(LS_TECH_LEF) --changed $(LS_PNR)/6_line_start_changed.txt \
+	  $(addprefix --clock-port ,$(LS_CLOCK_PORTS)) > $(LS_PNR)/reports/clock_spacing.txt; \
+	  status=$$?; cat $(LS_PNR)/reports/clock_spacing.txt; exit $$status
+
+# A changed net 27 nm from a clock wire against a bar of 36 nm, and a clock
+# port that the DEF lacks.
+line-start-clock-spacing-cases:
+	$(call expect_failure,$(LS_SPACING) tests/cases/clock_spacing_near.def $(LS_TECH_LEF) --net line_start_first \
+	  --clock-port clk --require 0.036,clock_spacing,^Clock spacing: below the required spacing)
+	$(call expect_failure,$(LS_SPACING) tests/cases/clock_spacing_near.def $(LS_TECH_LEF) --net line_start_first \
+	  --clock-port scan_clk,clock_spacing_no_clock,^Clock spacing: no clock net)
+
 # CONTINUOUS INTEGRATION
-# The change's lock and design checks, on its patched source.
+# The change's lock and design checks, on its patched source, and the bad
+# inputs of the clock spacing, which need no layout.
 .PHONY: ci-line-start
 ci-line-start: line-start-source
 	signoff run -j 2 $(LS_CONFIG) --only lock,design --out build/signoff_ci_line_start_design
+	$(MAKE) --no-print-directory line-start-clock-spacing-cases
