@@ -27,6 +27,7 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 # FLOORPLAN
 # The outline was frozen with the RTL: the die, its core box and the notch's
 # inner corner are fixed figures that chip integration plans around.
+set outline L
 set die_width 254.88
 set die_height 158.76
 set die_margin_x 2.16             ;# 40 sites, 45 M5 tracks

@@ -296,45 +296,78 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/4_place_h
 report_clock_properties > $reports/4_place_clocks.rpt
 puts "Place: [string trim [exec cat $reports/4_place_wns.rpt]]"
 
-# UTILIZATION BY QUARTER
-set core [$block getCoreArea]
-set core_x0 [um [$core xMin]]
-set core_y0 [um [$core yMin]]
-set mid_x [expr {($core_x0 + [um [$core xMax]]) / 2}]
-foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} {
-    set mid_y [um [[$obstruction getBBox] yMin]]
+# UTILIZATION BY QUARTER OR REGION
+# A region's density counts the cells over its area less the macros in it.
+if {$outline eq "rectangle"} {
+  source [file dirname [info script]]/regions.tcl
+  set table [open $reports/4_place_utilization.rpt w]
+  puts $table [format "%-20s %10s %10s %10s %8s" region area_um2 cells_um2 macros_um2 density]
+  foreach {name x0 y0 x1 y1} [rectangle_regions $block] {
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+      lassign [inst_center $inst] x y
+      if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        set macros [expr {$macros + [inst_area $inst]}]
+      } else {
+        set cells [expr {$cells + [inst_area $inst]}]
+      }
+    }
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    puts $table [format "%-20s %10.1f %10.1f %10.1f %8.1f" $name $area $cells $macros \
+      [expr {100 * $cells / ($area - $macros)}]]
   }
-}
-set quarters [list \
-  north-west $core_x0 $mid_y $mid_x [um [$core yMax]] \
-  south-west $core_x0 $core_y0 $mid_x $mid_y \
-  south-east $mid_x $core_y0 [um [$core xMax]] $mid_y]
-set table [open $reports/4_place_utilization.rpt w]
-puts $table [format "%-12s %10s %10s %10s %8s" quarter area_um2 cells_um2 macros_um2 percent]
-set l_area 0.0
-set l_used 0.0
-foreach {name x0 y0 x1 y1} $quarters {
-  set cells 0.0
-  set macros 0.0
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set used 0.0
   foreach inst [$block getInsts] {
-    lassign [inst_center $inst] x y
-    if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
-      continue
-    }
-    if {[[$inst getMaster] isBlock]} {
-      set macros [expr {$macros + [inst_area $inst]}]
-    } else {
-      set cells [expr {$cells + [inst_area $inst]}]
+    set used [expr {$used + [inst_area $inst]}]
+  }
+  puts $table [format "%-20s %10.1f %10.1f %10s %8.1f" core $core_area $used - [expr {100 * $used / $core_area}]]
+  close $table
+} else {
+  set core [$block getCoreArea]
+  set core_x0 [um [$core xMin]]
+  set core_y0 [um [$core yMin]]
+  set mid_x [expr {($core_x0 + [um [$core xMax]]) / 2}]
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} {
+      set mid_y [um [[$obstruction getBBox] yMin]]
     }
   }
-  set area [expr {($x1 - $x0) * ($y1 - $y0)}]
-  set l_area [expr {$l_area + $area}]
-  set l_used [expr {$l_used + $cells + $macros}]
-  puts $table [format "%-12s %10.1f %10.1f %10.1f %8.1f" $name $area $cells $macros [expr {100 * ($cells + $macros) / $area}]]
+  set quarters [list \
+    north-west $core_x0 $mid_y $mid_x [um [$core yMax]] \
+    south-west $core_x0 $core_y0 $mid_x $mid_y \
+    south-east $mid_x $core_y0 [um [$core xMax]] $mid_y]
+  set table [open $reports/4_place_utilization.rpt w]
+  puts $table [format "%-12s %10s %10s %10s %8s" quarter area_um2 cells_um2 macros_um2 percent]
+  set l_area 0.0
+  set l_used 0.0
+  foreach {name x0 y0 x1 y1} $quarters {
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+      lassign [inst_center $inst] x y
+      if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        set macros [expr {$macros + [inst_area $inst]}]
+      } else {
+        set cells [expr {$cells + [inst_area $inst]}]
+      }
+    }
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set l_area [expr {$l_area + $area}]
+    set l_used [expr {$l_used + $cells + $macros}]
+    puts $table [format "%-12s %10.1f %10.1f %10.1f %8.1f" $name $area $cells $macros [expr {100 * ($cells + $macros) / $area}]]
+  }
+  puts $table [format "%-12s %10.1f %10.1f %10s %8.1f" L-core $l_area $l_used - [expr {100 * $l_used / $l_area}]]
+  close $table
 }
-puts $table [format "%-12s %10.1f %10.1f %10s %8.1f" L-core $l_area $l_used - [expr {100 * $l_used / $l_area}]]
-close $table
 puts [exec cat $reports/4_place_utilization.rpt]
 
 # SAVE

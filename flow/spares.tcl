@@ -18,7 +18,7 @@ proc spare_columns {} {
   foreach lower {0 1} {
     set arm {}
     foreach bank $banks {
-      if {([lindex $bank 2] < $::notch_y) == $lower} {
+      if {([lindex $bank 2] < $::row_split) == $lower} {
         lappend arm $bank
       }
     }
@@ -31,7 +31,7 @@ proc spare_columns {} {
       }
     }
   }
-  set channels [lsort -real $channels]
+  set channels [lsort -real -unique $channels]
   set core [$::block getCoreArea]
   set first [expr {([um [$core xMin]] + [lindex $channels 0]) / 2}]
   set last [expr {([um [$core xMax]] + [lindex $channels end]) / 2}]
@@ -73,12 +73,21 @@ set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
+# A rectangle has one span of rows over its whole width, split between its
+# bank rows at half height.
+if {$outline eq "rectangle"} {
+  set row_split [expr {($core_y0 + $core_y1) / 2}]
+  set span_x $core_x1
+} else {
+  set row_split $notch_y
+  set span_x $notch_x
+}
 set bands [expr {max(1, int(round(($core_y1 - $core_y0) / $spare_pitch)))}]
-set lower_bands [expr {max(1, int(round(($notch_y - $core_y0) / $spare_pitch)))}]
+set lower_bands [expr {max(1, int(round(($row_split - $core_y0) / $spare_pitch)))}]
 set grid {}
 foreach x [spare_columns] {
-  set top [expr {$x < $notch_x ? $core_y1 : $notch_y}]
-  set count [expr {$x < $notch_x ? $bands : $lower_bands}]
+  set top [expr {$x < $span_x ? $core_y1 : $row_split}]
+  set count [expr {$x < $span_x ? $bands : $lower_bands}]
   for {set j 0} {$j < $count} {incr j} {
     set y [expr {$core_y0 + ($top - $core_y0) * ($j + 0.5) / $count}]
     if {![inside_macro $x $y]} {
