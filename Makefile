@@ -203,6 +203,7 @@ include scripts/grade.mk
 include scripts/lowpower.mk
 include scripts/spares.mk
 include scripts/line_start.mk
+include scripts/compact.mk
 include scripts/clock_reports.mk
 
 # SIGN-OFF
