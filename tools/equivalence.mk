@@ -18,6 +18,7 @@ EQUIV_CHECK_THREADS ?= 4
 EQUIV_CHECK_CLOCK_GATES ?=
 EQUIV_CHECK_GATED_MACROS ?=
 EQUIV_CHECK_SPARES ?=
+EQUIV_CHECK_HINTS ?=
 EQUIV_CHECK_LIBS = $(SYNTH_LIBS)
 EQUIV_CHECK_SCRIPT := tools/equivalence.py
 EQUIV_CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -25,7 +26,8 @@ equivalence_comma := ,
 
 .PHONY: check-equivalence check-equivalence-handshake check-equivalence-grade check-equivalence-cases \
   check-equivalence-lowpower check-equivalence-lowpower-release check-equivalence-lowpower-gated \
-  check-equivalence-gates-cases check-equivalence-spares check-equivalence-line-start check-equivalence-spares-cases
+  check-equivalence-gates-cases check-equivalence-spares check-equivalence-line-start check-equivalence-spares-cases \
+  check-equivalence-compact
 
 # REFERENCE
 # The reference holds the flip-flops of its own synthesis run, and bits that synthesis removed are wires or
@@ -52,6 +54,8 @@ check-equivalence: $(EQUIV_CHECK_REFERENCE)/words.v $(EQUIV_CHECK_NETLIST)
 	    $(if $(EQUIV_CHECK_SPARES),--spares $(EQUIV_CHECK_SPARES)) \
 	    $(EQUIV_CHECK_NETLIST) \
 	    $(EQUIV_CHECK_DIR)/in/net.v || { echo "Equivalence: FAIL, candidate not prepared"; exit 1; }
+	@$(if $(EQUIV_CHECK_HINTS),test -d $(EQUIV_CHECK_HINTS) && cp -r $(EQUIV_CHECK_HINTS) $(EQUIV_CHECK_DIR)/in/stages \
+	    || { echo "Equivalence: FAIL, no hints in $(EQUIV_CHECK_HINTS)"; exit 1; },true)
 	@{ echo "input_paths: ['in/words.v', 'in/net.v']"; \
 	  echo "verilog_design1_top: '$(EQUIV_CHECK_TOP)'"; \
 	  echo "verilog_design2_top: '$(EQUIV_CHECK_TOP)'"; \
@@ -63,6 +67,7 @@ check-equivalence: $(EQUIV_CHECK_REFERENCE)/words.v $(EQUIV_CHECK_NETLIST)
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  $(if $(EQUIV_CHECK_CLOCK_GATES),echo "clock_gates: $(EQUIV_CHECK_CLOCK_GATES)";) \
+	  $(if $(EQUIV_CHECK_HINTS),echo "hints: ['in/stages']";) \
 	  echo "threads: $(EQUIV_CHECK_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_CHECK_WALL_S)"; \
 	  echo "report_json: report.json"; \
@@ -111,6 +116,14 @@ check-equivalence-line-start:
 	@$(EQUIV_CHECK_MAKE) check-equivalence EQUIV_CHECK_NETLIST=build/pnr_line_start/final.v \
 	    EQUIV_CHECK_DESIGN=build/line_start/src/design.json EQUIV_CHECK_DIR=build/equivalence/line_start \
 	    EQUIV_CHECK_CLOCK_GATES=as_enables EQUIV_CHECK_SPARES=spare_
+
+# COMPACT DERIVATIVE
+# Its final netlist against the patched RTL, spare flops as in the base. The inner stages of its own synthesis guide
+# the search; the checker believes nothing in them.
+check-equivalence-compact:
+	@$(EQUIV_CHECK_MAKE) check-equivalence EQUIV_CHECK_NETLIST=build/pnr_compact/final.v \
+	    EQUIV_CHECK_DESIGN=build/compact/src/design.json EQUIV_CHECK_DIR=build/equivalence/compact \
+	    EQUIV_CHECK_CLOCK_GATES=as_enables EQUIV_CHECK_SPARES=spare_ EQUIV_CHECK_HINTS=build/compact/syn/stages
 
 # BAD INPUT
 # The first AND2 of the release netlist becomes an OR2. The proof must end with exit 1 and points that differ, so a
