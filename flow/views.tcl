@@ -77,7 +77,9 @@ write_sdc $handoff/${design}_func.sdc
 # deserializer. Every obstruction is clipped to the L, so nothing of the
 # abstract lies over the notch. The stream pins sit just inside the notch's
 # edges, so each also gets a gap in the obstruction of its layer out to the
-# edge, through which the chip's wire reaches it.
+# edge, through which the chip's wire reaches it. A layout with no notch
+# obstruction on M1 is a rectangle, whose obstructions stay as written and
+# whose pins all lie on the die's edges.
 write_abstract_lef -bloat_occupied_layers $results/8_views_box.lef
 
 set block [ord::get_db_block]
@@ -85,14 +87,25 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_x1 [expr {double([$die xMax]) / $dbu}]
 set die_y1 [expr {double([$die yMax]) / $dbu}]
+set notch_found 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] eq "M1"} {
     set notch_x [expr {double([$box xMin]) / $dbu}]
     set notch_y [expr {double([$box yMin]) / $dbu}]
+    set notch_found 1
   }
 }
-set l_parts [list [list 0 0 $die_x1 $notch_y] [list 0 $notch_y $notch_x $die_y1]]
+if {$notch_found != ($outline ne "rectangle")} {
+  error "the layout settings give the outline $outline, but the database has [expr {$notch_found ? {a} : {no}}] notch"
+}
+if {$notch_found} {
+  set l_parts [list [list 0 0 $die_x1 $notch_y] [list 0 $notch_y $notch_x $die_y1]]
+} else {
+  set notch_x $die_x1
+  set notch_y $die_y1
+  set l_parts {}
+}
 
 set pin_reach 1.0
 array set gaps {}
@@ -166,6 +179,7 @@ set target [open $handoff/$design.lef w]
 set in_obstruction 0
 set layer_name {}
 set clipped 0
+set kept 0
 foreach line [split [read $source] \n] {
   set words [string trim $line]
   set word [lindex $words 0]
@@ -189,7 +203,10 @@ foreach line [split [read $source] \n] {
   if {$in_obstruction && $layer_name in {M8 M9} && $word eq "RECT"} {
     continue
   }
-  if {$in_obstruction && [regexp {^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line \
+  if {$in_obstruction && $word eq "RECT"} {
+    incr kept
+  }
+  if {$in_obstruction && $notch_found && [regexp {^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line \
         -> indent x0 y0 x1 y1]} {
     set pieces {}
     foreach part $l_parts {
@@ -221,5 +238,10 @@ set gap_count 0
 foreach name [array names gaps] {
   incr gap_count [llength $gaps($name)]
 }
-puts [format "Views: %s.lef, %d obstructions clipped to the L, notch from (%.3f, %.3f), %d pin gaps" \
-  $design $clipped $notch_x $notch_y $gap_count]
+if {$notch_found} {
+  puts [format "Views: %s.lef, %d obstructions clipped to the L, notch from (%.3f, %.3f), %d pin gaps" \
+    $design $clipped $notch_x $notch_y $gap_count]
+} else {
+  puts [format "Views: %s.lef, rectangle %.3f x %.3f um, %d obstructions as written, %d M8 straps" \
+    $design $die_x1 $die_y1 $kept [llength $m8_straps]]
+}
