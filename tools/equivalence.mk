@@ -54,8 +54,8 @@ check-equivalence: $(EQUIV_CHECK_REFERENCE)/words.v $(EQUIV_CHECK_NETLIST)
 	    $(if $(EQUIV_CHECK_SPARES),--spares $(EQUIV_CHECK_SPARES)) \
 	    $(EQUIV_CHECK_NETLIST) \
 	    $(EQUIV_CHECK_DIR)/in/net.v || { echo "Equivalence: FAIL, candidate not prepared"; exit 1; }
-	@$(if $(EQUIV_CHECK_HINTS),test -d $(EQUIV_CHECK_HINTS) && cp -r $(EQUIV_CHECK_HINTS) $(EQUIV_CHECK_DIR)/in/stages \
-	    || { echo "Equivalence: FAIL, no hints in $(EQUIV_CHECK_HINTS)"; exit 1; },true)
+	@if [ -n "$(EQUIV_CHECK_HINTS)" ]; then cp -r $(EQUIV_CHECK_HINTS) $(EQUIV_CHECK_DIR)/in/stages \
+	    || { echo "Equivalence: FAIL, no hints in $(EQUIV_CHECK_HINTS)"; exit 1; }; fi
 	@{ echo "input_paths: ['in/words.v', 'in/net.v']"; \
 	  echo "verilog_design1_top: '$(EQUIV_CHECK_TOP)'"; \
 	  echo "verilog_design2_top: '$(EQUIV_CHECK_TOP)'"; \
