@@ -156,3 +156,130 @@ points with the 70 spare flops read as constants that reach only scan
 inputs. The ``[frozen]`` table against release 1.1's final DEF found no
 change of ports, pins, pin order or outline, and the abstract LEF is release
 1.1's byte for byte.
+
+Cause of the skew step
+----------------------
+
+We traced the routed ``clk`` tree of the base and of release 1.3 from the
+root to the registers with ``make tree-levels`` (``scripts/tree_levels.tcl``,
+reports ``build/pnr_spares/reports/tree_levels.rpt`` and
+``build/pnr_lowpower/reports/tree_levels.rpt``), on each layout's final
+database and slow SPEF with the derates off, as ``check-clock`` times it.
+The earliest 5% of the base's registers lie in the lower-left part of the L
+and the latest 5% in the lower arm east of the notch corner:
+
+.. code-block:: text
+
+   Tree: earliest 5%: 231.6 to 244.1 ps, box x 6 to 118, y 6 to 109
+   Tree: latest 5%: 278.1 to 284.3 ps, box x 150 to 212, y 25 to 78
+
+Release 1.3 was traced over the same two boxes.
+
+==============================  ==============  ===============  ==============  ==============
+Figure                          base, early     base, late       1.3, early      1.3, late
+==============================  ==============  ===============  ==============  ==============
+registers                       9,492           1,692            9,463           1,688
+latency, mean (ps)              252.0           276.7            272.6           265.1
+latency, range (ps)             231.6 to 266.7  263.0 to 284.3   259.5 to 281.5  255.5 to 272.0
+cells above a register          6 (269 at 5)    6, 385 at 7      6, 1,414 at 7   6, 931 at 7
+level 1 (root)                  BUFx16f, 473 um of wire, out at 65.9 ps          BUFx16f, 475 um, 64.3 ps
+level 2 buffer                  BUFx12f         BUFx6f           BUFx12f         BUFx12f
+level 2 in / out (ps)           82.0 / 120.9    93.1 / 138.9     87.1 / 125.0    79.8 / 115.8
+level 3 out (ps)                158.0           178.1            162.4           152.6
+SRAM gates on the level 2 net   none            lanes 4 and 5    none            none
+estimate, as built (ps)         276.6           308.9            296.8           287.4
+estimate, no SRAM gate (ps)     250.9           251.2            255.4           254.8
+hold buffers, captured there    459             72               266             3
+==============================  ==============  ===============  ==============  ==============
+
+The tree builder's own tree has no step. With every SRAM gate taken off
+the tree in memory and the layout timed on placement estimates, the two
+regions of the base differ by 0.3 ps, and the latency and skew are exactly
+the figures that the builder printed when it finished (``CTS-0901``:
+234.5 to 258.8 ps, 24.3 ps; release 1.3 246.3 to 261.5 ps, 15.2 ps):
+
+.. code-block:: text
+
+   Tree: estimate, as built: early 276.6, late 308.9, rest 289.0 ps; latency 256.3 to 315.2 ps, skew 58.8 ps
+   Tree: estimate, without the 2 SRAM gates below the root: early 276.6, late 293.4, rest 285.3 ps; ...
+   Tree: estimate, without any SRAM gate: early 250.9, late 251.2, rest 250.7 ps; latency 234.5 to 258.7 ps, skew 24.2 ps
+
+The step is made by the SRAM clock entries, which the tree stage hangs on
+the tree after the builder has balanced it, four levels above the leaf
+buffer nearest each SRAM (``flow/cts.tcl`` with ``sram_tap_levels`` of the
+derivative's settings). Nothing after that balances the tree again: the
+estimates on ``5_cts.odb`` and on ``7_final.odb`` are equal. The builder
+laid out the base's tree differently from release 1.3's at the top. Its
+root sits at (102.2, 56.7) instead of (117.2, 63.5) and splits three ways
+instead of two, and the lower arm east of x = 140 um hangs on a branch of
+its own behind a BUFx6f, 75 um east of the root, with buffers of fan-out 1
+at level 3 that put its leaves one level deeper:
+
+.. code-block:: text
+
+   Tree: top L2 clkbuf_2_0__f_clk BUFx12f_L at 61.1 36.2 from clknet_0_clk: fan-out 5, wire 129.3 um, out 118.4 ps; 8148 registers in x 2 to 146, y 1 to 112, mean 248.5 ps
+   Tree: top L2 clkbuf_2_2_0_clk BUFx6f_L at 177.5 61.8 from clknet_0_clk: fan-out 6, wire 112.7 um, out 138.9 ps; 3091 registers in x 140 to 245, y 1 to 79, mean 275.6 ps
+   Tree: top L3 clkbuf_3_6__f_clk BUFx4f_L at 179.8 45.9 from clknet_2_2_0_clk: fan-out 1, wire 0.1 um, out 173.5 ps; 492 registers in x 148 to 212, y 1 to 79, mean 280.2 ps
+   Tree: SRAM g_lane[4].u_lane.u_bank.u_ram: gate on clknet_2_2_0_clk, driven by clkbuf_2_2_0_clk BUFx6f_L at level 2 (177.5 61.8); nearest leaf clkbuf_leaf_375_clk at level 7; SRAM clock 228.9 ps
+   Tree: late less early, output arrival by level (ps): L1 +0.0, L2 +18.0, L3 +20.1, L4 +19.7, L5 +20.1, L6 +16.8, registers +24.7
+
+The entries act in two ways:
+
+- The leaves nearest lanes 4 and 5 are at level 7, so their gates were
+  hung on the east branch's level 2 net instead of the root, with about
+  60 um of wire each to the south edge. On estimates they delay the late
+  region by 15.5 ps and nothing else. On the routed wires the BUFx6f takes
+  45.8 ps against 38.7 ps for the BUFx12f of the lower-left branch.
+- The seven other gates are on the root net, as all nine are in release
+  1.3, and stretch it to 473 um. The level 2 buffer at the far end of the
+  net slows most: on estimates the level 2 inputs go from 79.8, 79.1 and
+  82.3 ps without the gates to 94.1, 106.7 and 113.9 ps with them, and on
+  the routed wires the east branch's input is 11.1 ps behind the early
+  region's. In release 1.3 the same gates made an offset of 9.4 ps the
+  other way, since its east branch buffer sat nearer the root.
+
+The 52.6 ps is therefore the builder's own spread of 24.3 ps, which lies
+within the regions, plus an offset of about 25 ps between the regions that
+the SRAM entries add. The earlier note above, that the step was the tree
+builder's own result, does not hold.
+
+The spare flops did not make the step. All 70 hang on BUFx4f leaves at
+the usual depth (68 at 6 cells, 2 at 7), 64 of them on 39 leaf nets shared
+with functional registers. Three clusters (``spare_8``, ``spare_17``,
+``spare_32``) got a leaf of their own for their two flops, each leaf buffer
+within 1.1 um. Every spare flop is within 3.2 um of a functional register
+(median 0.9 um), so none lies far from the other sinks, and the three
+branches carry 28, 22 and 20 of them. No level or branch can be traced to
+them. The base's placement reached the tree nearly unchanged: global
+placement was the same (``GPL-1018`` 250,966.86 um in both logs), and
+legalization after the spare stage moved 3,340 functional registers, 507 of
+them by more than 1 um and none by more than 9.8 um. The leaf grouping
+changed everywhere alike, not around the spares:
+
+.. code-block:: text
+
+   Tree: reference: same leaf companions, all: 6940 of 16675 (41.6%)
+   Tree: reference: same leaf companions, 0 to 10 um from a spare flop: 2179 of 5239 (41.6%)
+   Tree: reference: same leaf companions, 10 to 20 um from a spare flop: 3948 of 9370 (42.1%)
+   Tree: reference: same leaf companions, 20 um or more from a spare flop: 813 of 2066 (39.4%)
+
+The hold buffers did not go to the step. One buffer sits on a path from the
+early to the late region and none the other way (release 1.3: none). The
+growth is inside the regions and in the margin class, 83 to 265 buffers
+captured in the early region and 2 to 57 in the late one. These margin
+chains see a median tree skew at SS of 5.4 ps in the early region against
+1.7 ps in release 1.3, which follows the wider spread within it (deviation
+6.8 against 3.5 ps), that is the builder's own 24.3 ps. Macro hold rose
+from 26 to 92 buffers at the SRAM inputs, mostly lane 0's: the upper arm's
+registers arrive about 10 ps earlier than in release 1.3 while the root-fed
+SRAM clocks stay within 4 ps of theirs.
+
+What stays unexplained is why the builder's own tree differs: the root 15
+um further west, the three-way split, the BUFx6f branch, the buffers of
+fan-out 1, and 24.3 ps of spread against 15.2 ps. Its input differed by 70
+sinks, the legalization moves and the data paths (the placement stage
+ended at 9.4 ps of worst setup slack against 20.8 ps, and the chains
+differ). The tree does not show which of these made the change, and no
+builder run was made to find out. The estimates without the SRAM gates are
+on placement wires, not routed ones, and only the slow corner and ``clk``
+were traced.
