@@ -28,6 +28,15 @@ READBACK_NAME ?= $(DESIGN_NAME)
 READBACK_VIEWS ?= ss tt ff
 READBACK_MODES ?= func shift
 
+# OUTLINE
+# The abstract is held to the outline that the layout settings set last, the
+# release's L unless they name another. A rectangle is also held to the die of
+# the layout's DEF and to a pin map of name patterns and edges.
+READBACK_SETTINGS ?=
+READBACK_OUTLINE ?= $(lastword L $(shell sed -n 's/^set outline *\([A-Za-z]*\).*/\1/p' flow/config.tcl $(READBACK_SETTINGS) 2>/dev/null))
+READBACK_DIE_DEF ?=
+READBACK_PIN_EDGES ?=
+
 READBACK_REPORTS = $(READBACK_DIR)/lef.rpt $(READBACK_DIR)/gds.rpt $(addprefix $(READBACK_DIR)/liberty_,$(addsuffix .rpt,$(READBACK_VIEWS))) \
   $(addprefix $(READBACK_DIR)/timing_,$(addsuffix .rpt,$(READBACK_MODES)))
 
@@ -56,9 +65,11 @@ $(READBACK_DIR)/ports.rpt: $(HANDOFF_NETLIST) $(HANDOFF_FUNC_SDC) $(READBACK_CON
 	  --design $(DESIGN_NAME) --ports $(READBACK_DIR)/ports.txt --wrapper $(READBACK_DIR)/host.v)
 
 # ABSTRACT
-$(READBACK_DIR)/lef.rpt: $(HANDOFF_LEF) $(READBACK_TECH_LEF) $(READBACK_DIR)/ports.rpt scripts/handoff_lef.tcl
+$(READBACK_DIR)/lef.rpt: $(HANDOFF_LEF) $(READBACK_TECH_LEF) $(READBACK_DIR)/ports.rpt scripts/handoff_lef.tcl \
+    $(READBACK_SETTINGS) $(READBACK_DIE_DEF)
 	$(call readback_step,DESIGN_NAME=$(DESIGN_NAME) READBACK_TECH_LEF=$(READBACK_TECH_LEF) READBACK_LEF=$< \
-	  READBACK_PORTS=$(READBACK_DIR)/ports.txt $(READBACK_OPENROAD) -threads 1 -no_splash -exit scripts/handoff_lef.tcl)
+	  READBACK_PORTS=$(READBACK_DIR)/ports.txt READBACK_OUTLINE=$(READBACK_OUTLINE) READBACK_DIE_DEF=$(READBACK_DIE_DEF) \
+	  READBACK_PIN_EDGES='$(READBACK_PIN_EDGES)' $(READBACK_OPENROAD) -threads 1 -no_splash -exit scripts/handoff_lef.tcl)
 
 # LAYOUT
 # The SRAMs have no layout in the platform, so their cells stay empty in the
@@ -114,10 +125,22 @@ endef
 
 SMALL_CASE = HANDOFF_NETLIST=tests/cases/handoff_small.v HANDOFF_FUNC_SDC=tests/cases/handoff_small.sdc
 
+# A rectangle whose psum_in_valid pin sits on the east edge, where the pin map
+# asks for the west.
+RECTANGLE_CASE = HANDOFF_LEF=tests/cases/handoff_rectangle_pin_east.lef READBACK_OUTLINE=rectangle \
+  READBACK_DIE_DEF=tests/cases/handoff_rectangle_die.def \
+  READBACK_PIN_EDGES='clk south rst_n south line_start south psum_in_* west psum_out_* east'
+L_AS_RECTANGLE = HANDOFF_LEF=tests/cases/handoff_pin_missing.lef
+DIE_OF_L = READBACK_DIE_DEF=tests/cases/notch_pins.def
+
 .PHONY: handoff-readback-cases
 handoff-readback-cases:
 	$(call readback_case,lef,$(SMALL_CASE) HANDOFF_LEF=tests/cases/handoff_pin_missing.lef,lef,port psum_in_valid of the netlist has no pin)
 	$(call readback_case,gds,HANDOFF_LEF=tests/cases/handoff_box_wrong.lef,gds,box differs from the abstract)
 	$(call readback_case,liberty_arcs,$(SMALL_CASE) HANDOFF_LIB_DIR=tests/cases,liberty_arc_missing,line_start .*has no hold arc)
 	$(call readback_case,liberty_truncated,$(SMALL_CASE) HANDOFF_LIB_DIR=tests/cases,liberty_truncated,syntax error)
+	$(call readback_case,rectangle_pin_edge,$(SMALL_CASE) $(RECTANGLE_CASE),lef,pin psum_in_valid lies on the east edge)
+	$(call readback_case,rectangle_notch,$(SMALL_CASE) $(RECTANGLE_CASE) $(L_AS_RECTANGLE),lef,show a notch)
+	$(call readback_case,rectangle_die,$(SMALL_CASE) $(RECTANGLE_CASE) $(DIE_OF_L),lef,differs from the die)
+	$(call readback_case,rectangle_pin_map,$(SMALL_CASE) $(RECTANGLE_CASE) READBACK_PIN_EDGES=,lef,no pin map)
 	$(call readback_case,timing,HANDOFF_SDC_DIR=tests/cases HANDOFF_FUNC_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc,timing_bad_reference,no_such_register.* not found)

@@ -39,21 +39,128 @@ foreach box [$master getObstructions] {
 }
 set layers [lsort -dictionary [array names obstruction_count]]
 puts "LEF: obstruction layers [join [lmap layer $layers {string cat $layer " " $obstruction_count($layer)}] {, }]"
-if {$notch_x < $width && $notch_y < $height} {
-  puts [format "LEF: L-shaped outline, notch from (%.3f, %.3f) to the north-east corner" $notch_x $notch_y]
-} else {
-  lappend faults "the obstructions show no notch"
+set outline [expr {[info exists ::env(READBACK_OUTLINE)] && $::env(READBACK_OUTLINE) ne "" ? $::env(READBACK_OUTLINE) : "L"}]
+
+# A rectangle must show no notch, block the lowest routing layer over its
+# whole box and keep every obstruction inside it. Its box must be the die of
+# the layout's DEF.
+proc union_area {boxes} {
+  set xs [lsort -real -unique [concat {*}[lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]]
+  set ys [lsort -real -unique [concat {*}[lmap box $boxes {list [lindex $box 1] [lindex $box 3]}]]]
+  set area 0.0
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    set x [expr {([lindex $xs $i-1] + [lindex $xs $i]) / 2}]
+    for {set j 1} {$j < [llength $ys]} {incr j} {
+      set y [expr {([lindex $ys $j-1] + [lindex $ys $j]) / 2}]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set area [expr {$area + ([lindex $xs $i] - [lindex $xs $i-1]) * ([lindex $ys $j] - [lindex $ys $j-1])}]
+          break
+        }
+      }
+    }
+  }
+  return $area
 }
 
-set in_notch 0
-foreach box [$master getObstructions] {
-  if {[microns [$box xMax]] > $notch_x + 1e-6 && [microns [$box yMax]] > $notch_y + 1e-6} {
-    incr in_notch
+if {$outline eq "rectangle"} {
+  if {$notch_x < $width || $notch_y < $height} {
+    lappend faults [format "the obstructions show a notch from (%.3f, %.3f), but the outline is a rectangle" \
+      $notch_x $notch_y]
   }
-}
-puts "LEF: obstructions over the notch $in_notch"
-if {$in_notch} {
-  lappend faults "$in_notch obstructions lie over the notch"
+  set m1_boxes {}
+  set outside 0
+  foreach box [$master getObstructions] {
+    set shape [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+    lassign $shape x0 y0 x1 y1
+    if {$x0 < -1e-6 || $y0 < -1e-6 || $x1 > $width + 1e-6 || $y1 > $height + 1e-6} {
+      incr outside
+    }
+    if {[[$box getTechLayer] getName] eq "M1"} {
+      lappend m1_boxes $shape
+    }
+  }
+  set blocked_area [union_area $m1_boxes]
+  puts [format "LEF: rectangular outline, M1 blocked over %.1f of %.1f um2, %d obstructions outside the box" \
+    $blocked_area [expr {$width * $height}] $outside]
+  if {$blocked_area < $width * $height - 1e-3} {
+    lappend faults [format "M1 is blocked over %.1f um2 only, not the whole box" $blocked_area]
+  }
+  if {$outside} {
+    lappend faults "$outside obstructions reach outside the box"
+  }
+
+  # DIE
+  set die_def [expr {[info exists ::env(READBACK_DIE_DEF)] ? $::env(READBACK_DIE_DEF) : ""}]
+  set units {}
+  set die {}
+  if {$die_def ne "" && [file readable $die_def]} {
+    set handle [open $die_def]
+    while {[gets $handle line] >= 0} {
+      regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $line -> units
+      if {[regexp {^\s*DIEAREA\s} $line]} {
+        regexp {^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;} $line -> \
+          die_x0 die_y0 die_x1 die_y1
+        if {[info exists die_x1] && $units ne {}} {
+          set die [list [expr {double($die_x1 - $die_x0) / $units}] [expr {double($die_y1 - $die_y0) / $units}]]
+        }
+        break
+      }
+    }
+    close $handle
+  }
+  if {$die eq {}} {
+    lappend faults "no rectangular die in the layout DEF '$die_def'"
+  } else {
+    puts [format "LEF: die of %s %.3f x %.3f um" $die_def {*}$die]
+    if {abs([lindex $die 0] - $width) > 5e-4 || abs([lindex $die 1] - $height) > 5e-4} {
+      lappend faults [format "the abstract's size %.3f x %.3f um differs from the die's %.3f x %.3f um" \
+        $width $height {*}$die]
+    }
+  }
+
+  # PIN MAP
+  # Name patterns and edges, the first match counting. Every signal pin must
+  # match one and touch its edge.
+  set pin_map [expr {[info exists ::env(READBACK_PIN_EDGES)] ? $::env(READBACK_PIN_EDGES) : ""}]
+  if {$pin_map eq "" || [llength $pin_map] % 2} {
+    lappend faults "no pin map of name patterns and edges for the rectangle"
+    set pin_map {}
+  }
+  set pins_on_map {}
+  proc check_pin_edge {name edge distance} {
+    foreach {pattern wanted} $::pin_map {
+      if {[string match $pattern $name]} {
+        if {$edge ne $wanted} {
+          lappend ::faults "pin $name lies on the $edge edge, but the pin map puts it on the $wanted edge"
+        } elseif {$distance > 1e-3} {
+          lappend ::faults [format "pin %s lies %.3f um inside the %s edge" $name $distance $edge]
+        } else {
+          dict set ::pins_on_map $name 1
+        }
+        return
+      }
+    }
+    lappend ::faults "pin $name matches no pattern of the pin map"
+  }
+} else {
+  if {$notch_x < $width && $notch_y < $height} {
+    puts [format "LEF: L-shaped outline, notch from (%.3f, %.3f) to the north-east corner" $notch_x $notch_y]
+  } else {
+    lappend faults "the obstructions show no notch"
+  }
+
+  set in_notch 0
+  foreach box [$master getObstructions] {
+    if {[microns [$box xMax]] > $notch_x + 1e-6 && [microns [$box yMax]] > $notch_y + 1e-6} {
+      incr in_notch
+    }
+  }
+  puts "LEF: obstructions over the notch $in_notch"
+  if {$in_notch} {
+    lappend faults "$in_notch obstructions lie over the notch"
+  }
 }
 
 # PINS
@@ -122,6 +229,9 @@ foreach mterm [$master getMTerms] {
         continue
       }
       lassign [edge_of {*}$shape] edge distance
+      if {$outline eq "rectangle"} {
+        check_pin_edge $name $edge $distance
+      }
       set strip [dict get [list \
         west [list 0 $y0 $x0 $y1] east [list $x1 $y0 $width $y1] \
         south [list $x0 0 $x1 $y0] north [list $x0 $y1 $x1 $height] \
@@ -166,6 +276,10 @@ foreach group [lsort [array names group_place]] {
     set axis [expr {[lindex $place 0] in {west east notch_west} ? "y" : "x"}]
     puts [format "LEF: pin group %-14s %3d on %-18s %s %.3f to %.3f" $group $count $place $axis $low $high]
   }
+}
+
+if {$outline eq "rectangle"} {
+  puts "LEF: pins on the edge that the pin map names [dict size $pins_on_map]"
 }
 
 # PINS AGAINST THE NETLIST
