@@ -204,6 +204,7 @@ include scripts/lowpower.mk
 include scripts/spares.mk
 include scripts/line_start.mk
 include scripts/compact.mk
+include scripts/compact_checks.mk
 include scripts/clock_reports.mk
 
 # SIGN-OFF
@@ -273,8 +274,14 @@ check-release-pins-cases:
 # pair (build/signoff/memory.txt).
 SIGNOFF_MEMORY = build/signoff/memory.txt
 
-# LS_SIGNOFF_FLAGS=--release runs the change's sign-off with the release bars.
+# LS_SIGNOFF_FLAGS=--release and CP_SIGNOFF_FLAGS=--release run the line-start
+# change's and the compact's sign-offs with the release bars. The compact's runs
+# beside the own checks of the six others, as the third of at most two runs at
+# once never happens: the pairs have ended by then.
 LS_SIGNOFF_FLAGS ?=
+CP_SIGNOFF_FLAGS ?=
+CP_SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)_compact
+CP_SIGNOFF_STATUS = build/signoff/compact.status
 
 # One pair of sign-off runs: labels, configurations and output folders.
 define signoff_pair
@@ -287,12 +294,16 @@ define signoff_pair
 	  cat build/signoff/$(1).log build/signoff/$(4).log
 endef
 
-signoff: synth finish handoff handshake grade-place grade lowpower spares line-start
+signoff: synth finish handoff handshake grade-place grade lowpower spares line-start compact
 	@mkdir -p build/signoff && rm -f $(FAILED_LIST) $(SIGNOFF_MEMORY) && touch $(FAILED_LIST)
 	$(call signoff_pair,base,signoff/$(DESIGN_NAME).toml,$(SIGNOFF_OUT),handshake,$(HS_CONFIG),$(HS_SIGNOFF_OUT),release 1.0 and 1.1)
 	$(call signoff_pair,grade,$(GRADE_CONFIG),$(GRADE_SIGNOFF_OUT),lowpower,$(LP_CONFIG),$(LP_SIGNOFF_OUT),grade and derivative)
 	$(call signoff_pair,spares,$(SP_CONFIG),$(SP_SIGNOFF_OUT),line_start,$(LS_CONFIG) $(LS_SIGNOFF_FLAGS),$(LS_SIGNOFF_OUT),spare-cell base and line-start change)
-	@cat $(SIGNOFF_MEMORY)
+	@rm -f $(CP_SIGNOFF_STATUS); { signoff run -j $(SIGNOFF_CORES) $(CP_CONFIG) $(CP_SIGNOFF_FLAGS) --out $(CP_SIGNOFF_OUT) \
+	    > build/signoff/compact.log 2>&1 & run=$$!; \
+	  $(PYTHON) scripts/memory_peak.py --label "compact, beside the own checks" --pid $$run --out $(SIGNOFF_MEMORY) & memory=$$!; \
+	  wait $$run; echo $$? > $(CP_SIGNOFF_STATUS).new; wait $$memory || echo "memory of the compact" >> $(FAILED_LIST); \
+	  mv $(CP_SIGNOFF_STATUS).new $(CP_SIGNOFF_STATUS); } &
 	@for check in check-release-defs check-release-defs-cases check-release-pins check-release-pins-cases $(OWN_CHECKS) handoff-readback handoff-readback-cases \
 	    check-equivalence check-equivalence-cases; do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
@@ -324,6 +335,14 @@ signoff: synth finish handoff handshake grade-place grade lowpower spares line-s
 	@for check in check-equivalence-line-start line-start-abstract line-start-masks; do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
 	@$(MAKE) --no-print-directory -f scripts/handoff.mk $(LS_READBACK_VARS) handoff-readback || echo "handoff-readback (line_start)" >> $(FAILED_LIST)
+	@for check in $(CP_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(CP_CHECK_VARS) $$check || echo "$$check (compact)" >> $(FAILED_LIST); done
+	@for check in check-equivalence-compact; do \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
+	@$(MAKE) --no-print-directory -f scripts/handoff.mk $(CP_READBACK_VARS) handoff-readback || echo "handoff-readback (compact)" >> $(FAILED_LIST)
+	@while [ ! -f $(CP_SIGNOFF_STATUS) ]; do sleep 10; done; cat build/signoff/compact.log; \
+	  [ "$$(cat $(CP_SIGNOFF_STATUS))" = 0 ] || echo "signoff run $(CP_CONFIG)" >> $(FAILED_LIST)
+	@cat $(SIGNOFF_MEMORY)
 	@if [ -s $(FAILED_LIST) ]; then echo "Failed:"; sed 's/^/  /' $(FAILED_LIST); exit 1; fi
 	@echo "Sign-off runs and own checks passed"
 
