@@ -248,9 +248,9 @@ foreach cell $top_cells {
   }
   set output $cell_output($cell)
   lassign $below_box($cell) x0 y0 x1 y1
-  say [format "top L%d %s %s at %.1f %.1f from %s: fan-out %d, wire %.1f um, out %.1f ps; %d registers in x %.0f to %.0f, y %.0f to %.0f, mean %.1f ps" \
+  say [format "top L%d %s %s at %.1f %.1f from %s: fan-out %d, wire %.1f um, in %.1f ps, out %.1f ps; %d registers in x %.0f to %.0f, y %.0f to %.0f, mean %.1f ps" \
     $cell_level($cell) [string map {\\ {}} $cell] $cell_master($cell) {*}$cell_place($cell) $cell_input($cell) \
-    $net_fanout($output) $net_wire($output) $cell_out($cell) $below_count($cell) $x0 $x1 $y0 $y1 \
+    $net_fanout($output) $net_wire($output) $cell_in($cell) $cell_out($cell) $below_count($cell) $x0 $x1 $y0 $y1 \
     [expr {$below_sum($cell) / $below_count($cell)}]]
 }
 
