@@ -181,8 +181,9 @@ Figure                          base, early     base, late       1.3, early     
 registers                       9,492           1,692            9,463           1,688
 latency, mean (ps)              252.0           276.7            272.6           265.1
 latency, range (ps)             231.6 to 266.7  263.0 to 284.3   259.5 to 281.5  255.5 to 272.0
-cells above a register          6 (269 at 5)    6, 385 at 7      6, 1,414 at 7   6, 931 at 7
-level 1 (root)                  BUFx16f, 473 um of wire, out at 65.9 ps          BUFx16f, 475 um, 64.3 ps
+cells above a register          6, 269 at 5     6, 385 at 7      6, 1,414 at 7   6, 931 at 7
+root net wire (um)              473             473              475             475
+root (BUFx16f) out (ps)         65.9            65.9             64.3            64.3
 level 2 buffer                  BUFx12f         BUFx6f           BUFx12f         BUFx12f
 level 2 in / out (ps)           82.0 / 120.9    93.1 / 138.9     87.1 / 125.0    79.8 / 115.8
 level 3 out (ps)                158.0           178.1            162.4           152.6
@@ -208,7 +209,8 @@ The step is made by the SRAM clock entries, which the tree stage hangs on
 the tree after the builder has balanced it, four levels above the leaf
 buffer nearest each SRAM (``flow/cts.tcl`` with ``sram_tap_levels`` of the
 derivative's settings). Nothing after that balances the tree again: the
-estimates on ``5_cts.odb`` and on ``7_final.odb`` are equal. The builder
+same estimates made once by hand on ``5_cts.odb`` gave the figures of
+``7_final.odb`` to the 0.1 ps. The builder
 laid out the base's tree differently from release 1.3's at the top. Its
 root sits at (102.2, 56.7) instead of (117.2, 63.5) and splits three ways
 instead of two, and the lower arm east of x = 140 um hangs on a branch of
@@ -217,9 +219,9 @@ at level 3 that put its leaves one level deeper:
 
 .. code-block:: text
 
-   Tree: top L2 clkbuf_2_0__f_clk BUFx12f_L at 61.1 36.2 from clknet_0_clk: fan-out 5, wire 129.3 um, out 118.4 ps; 8148 registers in x 2 to 146, y 1 to 112, mean 248.5 ps
-   Tree: top L2 clkbuf_2_2_0_clk BUFx6f_L at 177.5 61.8 from clknet_0_clk: fan-out 6, wire 112.7 um, out 138.9 ps; 3091 registers in x 140 to 245, y 1 to 79, mean 275.6 ps
-   Tree: top L3 clkbuf_3_6__f_clk BUFx4f_L at 179.8 45.9 from clknet_2_2_0_clk: fan-out 1, wire 0.1 um, out 173.5 ps; 492 registers in x 148 to 212, y 1 to 79, mean 280.2 ps
+   Tree: top L2 clkbuf_2_0__f_clk BUFx12f_L at 61.1 36.2 from clknet_0_clk: fan-out 5, wire 129.3 um, in 79.7 ps, out 118.4 ps; 8148 registers in x 2 to 146, y 1 to 112, mean 248.5 ps
+   Tree: top L2 clkbuf_2_2_0_clk BUFx6f_L at 177.5 61.8 from clknet_0_clk: fan-out 6, wire 112.7 um, in 93.1 ps, out 138.9 ps; 3091 registers in x 140 to 245, y 1 to 79, mean 275.6 ps
+   Tree: top L3 clkbuf_3_6__f_clk BUFx4f_L at 179.8 45.9 from clknet_2_2_0_clk: fan-out 1, wire 0.1 um, in 145.3 ps, out 173.5 ps; 492 registers in x 148 to 212, y 1 to 79, mean 280.2 ps
    Tree: SRAM g_lane[4].u_lane.u_bank.u_ram: gate on clknet_2_2_0_clk, driven by clkbuf_2_2_0_clk BUFx6f_L at level 2 (177.5 61.8); nearest leaf clkbuf_leaf_375_clk at level 7; SRAM clock 228.9 ps
    Tree: late less early, output arrival by level (ps): L1 +0.0, L2 +18.0, L3 +20.1, L4 +19.7, L5 +20.1, L6 +16.8, registers +24.7
 
@@ -271,8 +273,9 @@ chains see a median tree skew at SS of 5.4 ps in the early region against
 1.7 ps in release 1.3, which follows the wider spread within it (deviation
 6.8 against 3.5 ps), that is the builder's own 24.3 ps. Macro hold rose
 from 26 to 92 buffers at the SRAM inputs, mostly lane 0's: the upper arm's
-registers arrive about 10 ps earlier than in release 1.3 while the root-fed
-SRAM clocks stay within 4 ps of theirs.
+registers arrive about 10 ps earlier than in release 1.3, while the clocks
+of the SRAMs of lanes 0 to 3, fed from the root in both, stay within 4 ps of
+theirs.
 
 What stays unexplained is why the builder's own tree differs: the root 15
 um further west, the three-way split, the BUFx6f branch, the buffers of
