@@ -97,17 +97,17 @@ it.
 The hold buffers rose from 580 to 916 (``make hold-trace``, worst hold path
 behind each chain at FF, chains/buffers):
 
-====================  =========  ============  ============  ======  ===========
-class                 skew       macro hold    port          margin  total
-====================  =========  ============  ============  ======  ===========
-scan shift            66/96      0/0           15/26         264/265 345/387
-SRAM inputs           0/0        90/90         0/0           0/0     90/90
-port inputs           0/0        0/0           102/117       0/0     102/117
-functional            42/117     2/2           10/11         177/190 231/320
-mixed                 2/2        0/0           0/0           0/0     2/2
-all                   110/215    92/92         127/154       441/455 770/916
-release 1.3, all      97/216     26/26         113/116       188/222 424/580
-====================  =========  ============  ============  ======  ===========
+====================  =========  ============  ============  =======  ===========
+class                 skew       macro hold    port          margin   total
+====================  =========  ============  ============  =======  ===========
+scan shift            66/96      0/0           15/26         264/265  345/387
+SRAM inputs           0/0        90/90         0/0           0/0      90/90
+port inputs           0/0        0/0           102/117       0/0      102/117
+functional            42/117     2/2           10/11         177/190  231/320
+mixed                 2/2        0/0           0/0           0/0      2/2
+all                   110/215    92/92         127/154       441/455  770/916
+release 1.3, all      97/216     26/26         113/116       188/222  424/580
+====================  =========  ============  ============  =======  ===========
 
 The growth is in the margin class (455 against 222), paths that meet on the
 final wires without their buffers but not on the tree stage's estimate with
