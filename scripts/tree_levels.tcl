@@ -289,6 +289,11 @@ foreach entry $memories {
   }
   set gate [sram_gate $net]
   set tap $net_driver($cell_input($gate))
+  if {$tap eq ""} {
+    say [format "SRAM %s: gate on %s, driven by the clock port at level 0; nearest leaf %s at level %d; SRAM clock %.1f ps" \
+      [string map {\\ {}} [$memory getName]] $cell_input($gate) $nearest $cell_level($nearest) [arrival $memory clk]]
+    continue
+  }
   say [format "SRAM %s: gate on %s, driven by %s %s at level %d (%.1f %.1f); nearest leaf %s at level %d; SRAM clock %.1f ps" \
     [string map {\\ {}} [$memory getName]] $cell_input($gate) [string map {\\ {}} $tap] $cell_master($tap) \
     $cell_level($tap) {*}$cell_place($tap) $nearest $cell_level($nearest) [arrival $memory clk]]
@@ -570,7 +575,8 @@ set at_root {}
 foreach entry $memories {
   set gate [sram_gate [lindex $entry 1]]
   set pin [$cell_inst($gate) findITerm CLK]
-  if {$cell_level($net_driver($cell_input($gate))) > 1} {
+  set driver $net_driver($cell_input($gate))
+  if {$driver ne "" && $cell_level($driver) > 1} {
     lappend below_root $pin
   } else {
     lappend at_root $pin
