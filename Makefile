@@ -275,9 +275,9 @@ check-release-pins-cases:
 SIGNOFF_MEMORY = build/signoff/memory.txt
 
 # LS_SIGNOFF_FLAGS=--release and CP_SIGNOFF_FLAGS=--release run the line-start
-# change's and the compact's sign-offs with the release bars. The compact's runs
-# beside the own checks of the six others, as the third of at most two runs at
-# once never happens: the pairs have ended by then.
+# change's and the compact's sign-offs with the release bars. The compact's run
+# starts once the three pairs have ended and goes on beside the own checks of
+# the six others.
 LS_SIGNOFF_FLAGS ?=
 CP_SIGNOFF_FLAGS ?=
 CP_SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)_compact
@@ -377,15 +377,17 @@ CI_CORES ?= 5
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-base ci-bench ci-early ci-grade ci-lowpower check-flow
-ci: handshake-source grade-source lowpower-source spares-source line-start-source
+ci: handshake-source grade-source lowpower-source spares-source line-start-source compact-source
 	@mkdir -p build
 	@status=0; \
 	  { $(MAKE) --no-print-directory ci-grade && $(MAKE) --no-print-directory ci-lowpower; } > build/ci_grade.log 2>&1 & grade=$$!; \
 	  { $(MAKE) --no-print-directory ci-line-start && $(MAKE) --no-print-directory ci-spares; } > build/ci_spares.log 2>&1 & spares=$$!; \
+	  $(MAKE) --no-print-directory ci-compact > build/ci_compact.log 2>&1 & compact=$$!; \
 	  $(MAKE) --no-print-directory ci-base || status=1; \
 	  wait $$grade || { status=1; echo "ci-grade or ci-lowpower failed"; }; \
 	  wait $$spares || { status=1; echo "ci-line-start or ci-spares failed"; }; \
-	  cat build/ci_grade.log build/ci_spares.log; exit $$status
+	  wait $$compact || { status=1; echo "ci-compact failed"; }; \
+	  cat build/ci_grade.log build/ci_spares.log build/ci_compact.log; exit $$status
 
 ci-base: ci-bench ci-flow check-flow check-cases handshake-frozen-check-cases
 	$(MAKE) equiv NETLIST=$(PNR_DIR)/4_place.v

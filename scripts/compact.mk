@@ -46,3 +46,22 @@ $(CP_SYN)/unit_area.txt: $(CP_SYN)/siamang_rbf.v scripts/unit_area.py
 .PHONY: compact-unit-area
 compact-unit-area: compact-synth $(CP_SYN)/unit_area.txt
 	@cat $(CP_SYN)/unit_area.txt
+
+# CONTINUOUS INTEGRATION
+# The compact's lock and design checks, its flow through placement with the
+# spare stage, the floorplan and flow checks, the proof of its placed netlist
+# and its early sign-off on the placed DEF.
+.PHONY: ci-compact
+ci-compact: compact-place
+	signoff run -j 2 $(CP_CONFIG) --only lock,design --out build/signoff_ci_compact_design
+	$(CP_MAKE) check-flow
+	$(CP_MAKE) equiv NETLIST=$(CP_PNR)/4_place.v EQUIV_DIR=build/equiv_compact
+	signoff run -j $(CI_CORES) $(CP_CONFIG) --early $(CP_PNR)/4_place.def --out build/signoff_ci_compact_early
+
+# CLOCK TREE BY REGION
+# The compact's tree traced from the root to the leaves for its earliest and
+# latest sinks, with the SRAM entries in, before its skew target is judged.
+.PHONY: compact-tree-levels
+compact-tree-levels: ROUTER_THREADS = 4
+compact-tree-levels:
+	$(call tree_report,$(CP_PNR),)
