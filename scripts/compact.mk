@@ -65,3 +65,36 @@ ci-compact: compact-place
 compact-tree-levels: ROUTER_THREADS = 4
 compact-tree-levels:
 	$(call tree_report,$(CP_PNR),)
+
+# SPARE REPORT AND PICTURE
+CP_SPARE_REPORT := $(CP_PNR)/reports/spares.rpt
+
+$(CP_SPARE_REPORT) $(CP_PNR)/7_final_spares.png &: $(CP_PNR)/final.def scripts/spare_report.tcl scripts/spare_picture.py
+	@mkdir -p $(CP_PNR)/reports
+	PLATFORM_DIR=$(PLATFORM_DIR) SPARE_DEF=$< SPARE_REPORT=$(CP_SPARE_REPORT) SPARE_PNG=$(CP_PNR)/7_final_die.png \
+	  SPARE_BOXES=$(CP_PNR)/reports/spare_clusters.txt $(VIEWER_RUN) scripts/spare_report.tcl \
+	  > $(CP_PNR)/logs/7_spares.log 2>&1 || { tail -20 $(CP_PNR)/logs/7_spares.log; exit 1; }
+	$(PYTHON) scripts/spare_picture.py $(CP_PNR)/7_final_die.png $(CP_PNR)/reports/spare_clusters.txt \
+	  $(CP_PNR)/7_final_spares.png --die $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $<)
+
+.PHONY: compact-spares-report
+compact-spares-report: $(CP_SPARE_REPORT)
+	@cat $(CP_SPARE_REPORT)
+
+# RUN RECORD PICTURE
+runs/siamang_rbf_compact_layout.png: $(CP_PNR)/7_final_spares.png
+	convert $< -resize 600x -colors 128 $@
+
+# CONGESTION MAP
+# Global routing of the tree stage's database, drawn as a heat map.
+$(CP_PNR)/5_cts.def: $(CP_PNR)/5_cts.odb scripts/write_def.tcl
+	DEF_DB=$< DEF_OUT=$@ $(ROUTER_RUN) scripts/write_def.tcl > $(CP_PNR)/logs/5_cts_def.log 2>&1 \
+	  || { tail -20 $(CP_PNR)/logs/5_cts_def.log; exit 1; }
+
+$(CP_PNR)/5_congestion.png: $(CP_PNR)/5_cts.def scripts/congestion_picture.tcl
+	$(STAGE_ENV) PNR_DIR=$(CP_PNR) LAYOUT_SETTINGS=$(CP_SETTINGS) CONGESTION_DEF=$< CONGESTION_PNG=$@ \
+	  $(VIEWER_RUN) scripts/congestion_picture.tcl > $(CP_PNR)/logs/5_congestion.log 2>&1 \
+	  || { tail -20 $(CP_PNR)/logs/5_congestion.log; exit 1; }
+
+runs/siamang_rbf_compact_congestion.png: $(CP_PNR)/5_congestion.png
+	convert $< -resize 600x -colors 128 $@
