@@ -6,8 +6,9 @@ Four slices form the receive beamformer of a 128-element probe. Slice ``k``
 the ``psum_in`` of slice ``k + 1``. The last slice's ``psum_out`` carries the
 four beam sums of every sample time to the imaging pipeline. Each slice is a
 flat ASAP7 block of 254.88 x 158.76 um with the north-east quarter left free
-for the front-end deserializer. These notes give what the chip must provide
-and what it can rely on beyond what the hand-off views state.
+for the front-end deserializer, and the compact derivative is a rectangle of
+its own (`The compact derivative`_). These notes give what the chip must
+provide and what it can rely on beyond what the hand-off views state.
 
 Figures that depend on the layout are collected in `Figures of the present
 layout`_ at the end, each with the run or report that gave it. The other
@@ -639,6 +640,144 @@ implants, M1 and the upper metals included.
    * - M5 (50/0)
      - 3
      - 0.003
+
+The compact derivative
+----------------------
+
+The compact derivative (specification, The compact derivative) is the
+source of release 1.4's line-start change implemented in full in a
+rectangle, for a chip floorplan that puts the four deserializers in a row
+north of the cascade. Ports, latencies and frame offsets in cycles are
+release 1.1's, so the hook-up of `Cascade`_ stands, and ``line_start`` is
+taken as in the line-start change. Outline, pins, abstract and power grid are new, so its
+views do not drop into the L floorplan of the releases. Netlist,
+parasitics, Liberty views, SDC and GDS come from its own layout (``make
+compact`` writes them into ``build/handoff_compact``), and so do the figures
+that depend on the layout.
+
+Cascade with other layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A compact slice takes a held ``line_start`` pulse as one line start, in its
+first cycle, so which slices it can share a cascade with depends on the
+strobe as well as on the latencies.
+
+- With release 1.4's line-start change it can share a cascade under any
+  ``line_start`` pulse.
+- With the earlier 1.0 GHz layouts (releases 1.0 and 1.1, the low-power
+  derivative and the spare-cell base) it can share a cascade only when every
+  strobe is one cycle long. Those take each high cycle as a line start. With
+  a 3-cycle pulse from ``t`` a release 1.1 slice at position ``p`` restarts
+  at ``t + 12 + 2p``, 2 cycles later than for a single strobe, while a
+  compact slice at ``p + 1`` restarts at ``t + 12 + 2p`` instead of
+  ``t + 14 + 2p``. Every ``psum_in`` then misses its due cycle, and every
+  beam falls back to the local sum with ``STATUS.CASCADE_MISS`` set.
+- It never shares a cascade with the 1.1 GHz grade. The compact is closed
+  at 1.0 GHz only, and every slice of a chip runs on one clock.
+
+Rectangle and abstract
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die is the box from (0, 0) to (196.992, 122.040) um, and the abstract's
+SIZE is that exact rectangle, with no notch. M1 to M7 and the
+threshold-voltage implant layers are blocked over the whole die, and every
+pin sits on a die edge. Signals of the block stay on M1 to M7, and M8 and
+M9 carry chip power as before. The supply shapes follow from the grid of
+release 1.0 laid on the rectangle and were read from the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 supply pins (vertical, 1.6 um wide, y = 1.071 to 120.969 um)
+     - M8 straps (horizontal, 1.6 um wide)
+   * - ``VDD``
+     - 9, centred at x = 14.0 + 21.6 i um (i = 0 to 8)
+     - 6, centred at y = 8.6 + 21.6 j um (j = 0 to 5), x = 5.136 to
+       189.280 um
+   * - ``VSS``
+     - 9, centred at x = 10.8 + 21.6 i um (i = 0 to 8)
+     - 6, centred at y = 5.4 + 21.6 j um (j = 0 to 5), x = 4.048 to
+       188.192 um
+
+The IR-drop limit (3% per rail) again covers the block's grid with ideal
+supplies at these M9 pins, and the chip's drop to them adds to it.
+
+Pins of the compact
+~~~~~~~~~~~~~~~~~~~
+
+Positions are pin centres in um along the edge, from the abstract, which
+holds every pin where the floorplan placed it. The north pins lie between
+the two north bank pairs, the cascade pins at the middle band, and the
+south pins west of the clock pin, which sits at the die's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdest[4:0]``
+     - north
+     - M5
+     - x = 75.6 to 77.7
+   * - ``s_axis_tdata[63:0]``
+     - north
+     - M5
+     - x = 59.1 to 98.4
+   * - ``scan_out[31:0]``
+     - north
+     - M5
+     - x = 99.6 to 108.5
+   * - ``scan_in[31:0]``
+     - north
+     - M5
+     - x = 100.4 to 131.9
+   * - ``scan_en``
+     - north
+     - M5
+     - x = 131.3
+   * - ``psum_in_valid``, ``psum_in_beam[2:0]``
+     - west
+     - M4
+     - y = 66.3 to 74.7
+   * - ``psum_in_data[31:0]``
+     - west
+     - M4
+     - y = 73.5 to 76.8
+   * - ``psum_out_beam[2:0]``, ``psum_out_valid``
+     - east
+     - M4
+     - y = 59.1 to 74.8
+   * - ``psum_out_data[31:0]``
+     - east
+     - M4
+     - y = 73.6 to 76.8
+   * - ``apb_pwdata[31:0]``, ``apb_penable``
+     - south
+     - M5
+     - x = 59.1 to 93.4
+   * - ``rst_n``
+     - south
+     - M5
+     - x = 74.5
+   * - ``line_start``
+     - south
+     - M5
+     - x = 90.2
+   * - ``apb_*`` except ``apb_penable`` and ``apb_pwdata``
+     - south
+     - M5
+     - x = 90.3 to 96.5
+   * - ``clk``
+     - south
+     - M5
+     - x = 98.5
+   * - ``VDD``, ``VSS``
+     - over the die
+     - M9
+     - see above
 
 Estimates and what was not checked
 ----------------------------------

@@ -496,3 +496,13 @@ high, which changes no outcome of `Requests that meet`_, because an SRAM
 did nothing on the other edges. ``scan_en`` now also drives the test enables
 of the SRAM gates and of the gates that synthesis inferred, so with
 ``scan_en`` high every clock gate of the slice is open, as in the releases.
+
+The compact derivative
+----------------------
+
+The compact derivative (specification, The compact derivative) has the port
+list of release 1.1 unchanged, with the same names, directions and widths,
+and everything in these notes holds for it, every cycle count included. It
+takes ``line_start`` as the line-start change does (`Line start`_). Only the
+pins move, to the edges of its rectangle (integration notes, The compact
+derivative).

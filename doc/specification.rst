@@ -13,7 +13,9 @@ samples at 44 MSPS (`The 1.1 GHz grade`_). A low-power derivative of release
 1.1 gates the SRAM and register clocks at 1.0 GHz (`The low-power
 derivative`_). Release 1.4 lays the derivative out again with spare cells
 (`Spare cells`_), and its second configuration changes the line-start strobe
-in metal on that layout (`Line-start pulses`_).
+in metal on that layout (`Line-start pulses`_). The compact derivative
+implements that change in full in a smaller rectangle (`The compact
+derivative`_).
 
 The ports and registers are tabulated in the interface notes
 (``interface.rst``). What the chip must provide is in the integration notes
@@ -1246,3 +1248,215 @@ Joining the halves of ``focus_state`` would need new logic, and no existing
 signal says when ``state_load`` loads. ``steer_select`` was left as it is,
 because every enable added to the RTL gives a mutant that the bench cannot
 catch (design review, P4).
+
+The compact derivative
+----------------------
+
+The imaging SoC's next floorplan puts the four front-end deserializers in a
+row north of the cascade instead of one in each slice's notch, so the slice
+is wanted there as a plain rectangle, as small as it closes. The compact
+derivative recovers that area. It keeps the function, clocks and latencies
+of release 1.4's line-start change and is a full implementation of its
+source in a rectangle at 65% starting utilization. The 65% and the
+rectangle are the compact's own targets, as 1.1 GHz is the grade's.
+Releases 1.0 to 1.4 keep the L, the 52% start, the band of 48% to 56% and
+their floorplan checks (design review, C1).
+
+Source and targets
+~~~~~~~~~~~~~~~~~~
+
+- The source is the release 1.0 RTL with the handshake, low-power and
+  line-start patches applied to a copy in that order, as for the line-start
+  change. There is no new RTL, and ``line_start_previous`` is synthesized
+  like every other register instead of being taken from spares.
+- Synthesis is the derivative's, with its clock gating (`Gated clocks`_).
+- Clock, uncertainties, OCV, corners, modes and port budgets are those of
+  release 1.1.
+- The latencies are release 1.1's. The partial sum takes exactly 2 cycles
+  from in to out, and bank read to output takes 12 cycles from the first
+  read.
+- A held ``line_start`` pulse is one line start (`Line-start pulses`_). The
+  integration notes give the layouts that a compact slice can share a
+  cascade with.
+
+Outline
+~~~~~~~
+
+The banks flush with the north and the south edge must both start on M4
+tracks, so the core height is 1.08 um plus a whole number of 2.16 um steps.
+We fix it at 119.88 um (1.08 um plus 55 steps), which gives a die of about
+1.6:1. The width follows from the compact's own synthesis. The cells after
+the scan swap, the spare clusters and the macros fill 65% of the core, and
+the width is snapped up to 0.432 um (8 sites, the common step of sites and
+M5 tracks). The die margins are release 1.0's, 2.16 um at the sides and
+1.08 um at the top and bottom. The floorplan stage of ``make compact`` at
+commit 811c35c (``build/pnr_compact/logs/1_floorplan.log``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Cells, with 16,746 flops
+     - 8,026.9 um2
+   * - Growth when the scan flops are swapped in
+     - 1,220.8 um2
+   * - Macros
+     - 5,705.7 um2
+   * - Spare cells, 34 clusters estimated
+     - 59.0 um2
+   * - Core
+     - 192.672 x 119.880 um, 23,097.5 um2
+   * - Starting utilization
+     - 65.0%
+   * - Die
+     - 196.992 x 122.040 um, 24,040.9 um2
+
+The die must be at most 24,600 um2, which leaves 2.3% for a larger netlist.
+A larger netlist widens the die and keeps the start at 65%, and the
+floorplan stops when the start falls outside 63% to 67%. The die is 21%
+smaller than the L (30,349 um2). At 52% the same netlist would need about
+30,000 um2, so the whole saving comes from the higher start.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the data flow from the banks to the middle of the
+die.
+
+- Banks 0 to 3 are flush with the north edge and banks 4 to 7 with the
+  south edge. Each row is two facing pairs, one flush with the west edge and
+  one with the east edge, with a 20 um logic channel between the banks of a
+  pair.
+- The north row is in MY, R0, MY, R0 and the south row in R180, MX, R180,
+  MX, so every ``rd_out`` faces the middle band. The band is 35.88 um high
+  between the bank rows and 33.72 um clear of their halos.
+- Between the pairs of each row is a gap of 85.4 um. The north gap holds the
+  ingress under the stream pins, and the south gap the control.
+- The window memory is flush with the south edge in the south gap, in R0 so
+  that its pins face west, with its east edge 18.36 um from the gap's east
+  end.
+- Apodization, reduction with the accumulator, and the cascade sit in the
+  middle band at its centre, equally far from the eight banks, and run west
+  to east from ``psum_in`` to ``psum_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``s_axis_*``
+     - north, west half of the north gap
+   * - ``scan_*``
+     - north, east half of the north gap
+   * - ``psum_in_*``
+     - west, in the middle band
+   * - ``psum_out_*``
+     - east, in the middle band
+   * - ``apb_*``, ``line_start``, ``rst_n``, ``apb_clk``, ``apb_rst_n``
+     - south, west of the clock pin
+   * - ``clk``
+     - south, at the die's centre
+
+Density by region
+~~~~~~~~~~~~~~~~~
+
+The L's rule of at most 60% a quarter does not carry over, so we budget the
+regions of the rectangle from the compact's synthesis. ``python3
+scripts/unit_area.py build/compact/syn/siamang_rbf.v`` gives each unit's
+cell area, attributing every gate to the unit of the nearest register that
+it feeds. We add the scan growth at 0.073 um2 a flop (1,220.8 um2 over
+16,746 flops). We split the lanes with the same attribution, by register
+name within the lane, outside the script. The stages of cycles R to R+2 (bank address, sample registers, pair
+select, blend and interpolation) take about 100 um2 a lane and stand by the
+bank in its channel. The rest of the lane (focus generator, steering and
+written counts, about 360 um2) goes into the middle band. A region's density
+is its cell area over its area less the macros in it, as the placement
+report gives it (``build/pnr_compact/reports/4_place_utilization.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area
+     - Units
+     - Budget
+     - Placed
+   * - Each of the four bank channels
+     - 845.4 um2
+     - stages R to R+2 of its two lanes
+     - about 205 um2, 24% (keep-out cap 60%)
+     - 30.4% to 31.9%
+   * - North gap
+     - 3,587.1 um2
+     - ingress
+     - 1,980.5 um2, 55.2%
+     - 59.5%
+   * - South gap
+     - 3,587.1 um2, 87.8 um2 of window memory
+     - registers, sequencer, weight engine, window memory, APB slave, reset
+       synchronizers
+     - 2,033.6 um2, 58.1%
+     - 57.6%
+   * - Middle band
+     - 6,913.1 um2
+     - apodization, reduction, accumulator, cascade, rest of the lanes
+     - 4,387.3 um2, 63.5%
+     - 61.5%
+   * - Core
+     - 23,097.5 um2
+     - all, with the macros
+     - 65.0%
+     - 65.7%
+
+Placement put the north gap and the channels 4 to 8 points over their
+budgets and the middle band 2 points under, with no region above 61.5%. The
+script skips instances whose plain names hold a ``$``, the 175 clock gates
+that synthesis inferred and the two reset registers (46.5 um2), so its
+units add up to 7,980.4 um2 against the floorplan's 8,026.9 um2, and the
+budget leaves those cells out.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.0's, with the same rails and straps laid on the
+rectangle. The banks keep 1.5 mW and the window memory 0.3 mW, and the
+logic is the line-start change's, while the core shrinks from the L's
+29,428 um2 to 23,097.5 um2, so the power density rises by about a quarter
+(1.27 times). Scaling release 1.4's figure of 0.89% (6.2 mV) by that ratio
+gives a static IR drop of about 1.1% (7.9 mV) against the 3% limit. This is
+an estimate, and the sign-off figure of the compact is in the README's
+table.
+
+Spare grid
+~~~~~~~~~~
+
+The clusters have the spare-cell base's mix, ties, ``dont_touch`` and
+scan chains (`Spare cells`_), on a grid laid from the rectangle's
+floorplan at a pitch of 26 um. The L's 30 um would give the rectangle only
+24 clusters, about 0.8% of the cells, against the base's 1%.
+
+- Rows cut the core height into five bands of about one pitch.
+- Columns stand in the four bank channels, one column serving the north
+  and the south channel of each pair, and at the centre of the gap between
+  the pairs. Two more columns divide the span from each channel column to
+  the centre, and one more stands outside each pair.
+- A grid point inside a macro is dropped.
+
+The floorplan counts 34 clusters into its area, one for each square of the
+pitch. Four of the nine columns (x = 15.6, 52.1, 144.8 and 181.4 um) cross
+banks in both rows and keep only their point in the middle band, so the
+grid has 29 points. Placement laid 29 clusters of 16 cells, 464 cells or
+about 0.9% of the 54,524 placed instances
+(``build/pnr_compact/logs/4_place.log``).
+
+Clock tree
+~~~~~~~~~~
+
+The compact's own target is a skew of at most 31.0 ps at SS, release 1.1's
+figure. Hold buffers are traced by class and cause as in the releases.
+
+Spare flops on the tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flops hang on the free-running tree, as in the spare-cell base.
