@@ -86,10 +86,23 @@ puts [format "Clock tree: %s reaches %d registers" $clock [llength $sinks]]
 puts [format "Clock tree: latency min %.1f ps at %s" {*}$least]
 puts [format "Clock tree: latency max %.1f ps at %s" {*}$most]
 puts [format "Clock tree: latency mean %.1f ps" $mean]
-puts [format "Clock tree: skew %.1f ps" [expr {[lindex $most 0] - [lindex $least 0]}]]
+set skew [expr {[lindex $most 0] - [lindex $least 0]}]
+puts [format "Clock tree: skew %.1f ps" $skew]
 if {[lindex $most 0] <= 0} {
   puts "Clock tree: no latency, so the clock is not propagated through a tree"
   puts FAIL
   exit 1
+}
+
+# SKEW LIMIT
+# Held only where a configuration sets one.
+if {[info exists ::env(CLOCK_SKEW_LIMIT_PS)] && $::env(CLOCK_SKEW_LIMIT_PS) ne ""} {
+  set skew_limit $::env(CLOCK_SKEW_LIMIT_PS)
+  if {$skew > $skew_limit} {
+    puts [format "Clock tree: skew %.1f ps above the limit of %.1f ps" $skew $skew_limit]
+    puts FAIL
+    exit 1
+  }
+  puts [format "Clock tree: skew within the limit of %.1f ps" $skew_limit]
 }
 puts PASS
