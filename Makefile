@@ -86,7 +86,7 @@ $(PNR_DIR)/4_place.png: $(PNR_DIR)/4_place.def flow/picture.tcl
 	$(STAGE_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ $(VIEWER_RUN) flow/picture.tcl > $(PNR_DIR)/logs/4_place_picture.log 2>&1
 
 reports: $(PNR_DIR)/4_place.png $(PNR_DIR)/4_place.def
-	$(PYTHON) scripts/check_floorplan.py --floorplan-pins $(PIN_REFERENCE) $(PNR_DIR)/4_place.def
+	$(PYTHON) scripts/check_floorplan.py $(if $(LAYOUT_SETTINGS),--settings $(LAYOUT_SETTINGS) )--floorplan-pins $(PIN_REFERENCE) $(PNR_DIR)/4_place.def
 	@cat $(REPORTS_DIR)/4_place_wns.rpt $(REPORTS_DIR)/4_place_utilization.rpt
 
 # CLOCK TREE
@@ -156,7 +156,7 @@ $(PNR_DIR)/7_final.png: $(PNR_DIR)/7_final.def flow/picture.tcl
 	$(STAGE_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ $(VIEWER_RUN) flow/picture.tcl > $(PNR_DIR)/logs/7_final_picture.log 2>&1
 
 finish: $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds $(PNR_DIR)/7_final.png
-	$(PYTHON) scripts/check_floorplan.py --pins-only --floorplan-pins $(PIN_REFERENCE) $(PNR_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py $(if $(LAYOUT_SETTINGS),--settings $(LAYOUT_SETTINGS) )--pins-only --floorplan-pins $(PIN_REFERENCE) $(PNR_DIR)/final.def
 
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session of its own with one corner loaded,

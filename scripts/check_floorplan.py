@@ -15,9 +15,13 @@ BUFFERS = re.compile(r"^(BUF|INV|HB)")
 
 
 # SETTINGS
-def read_settings(path):
-    settings = {}
+def read_settings(path, settings=None):
+    settings = {} if settings is None else settings
     for line in open(path):
+        source = re.match(r"\s*source\s+\[file dirname \[info script\]\]/(\S+)", line)
+        if source:
+            read_settings(os.path.join(os.path.dirname(path), source.group(1)), settings)
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")
@@ -35,6 +39,20 @@ def read_sizes(platform_dir):
             elif len(words) >= 4 and words[0] == "SIZE" and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_pin_boxes(lef, pattern):
+    boxes = []
+    pin = None
+    for line in open(lef):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "PIN":
+            pin = words[1]
+        elif len(words) >= 2 and words[0] == "END" and words[1] == pin:
+            pin = None
+        elif len(words) >= 5 and words[0] == "RECT" and pin and re.fullmatch(pattern, pin):
+            boxes.append(tuple(float(v) for v in words[1:5]))
+    return boxes
 
 
 # DEF
@@ -189,6 +207,15 @@ def inside(a, b):
     return a[0] >= b[0] - TOLERANCE and a[1] >= b[1] - TOLERANCE and a[2] <= b[2] + TOLERANCE and a[3] <= b[3] + TOLERANCE
 
 
+def orient_box(box, orient, width, height):
+    x0, y0, x1, y1 = box
+    if orient in ("S", "FN"):
+        x0, x1 = width - x1, width - x0
+    if orient in ("S", "FS"):
+        y0, y1 = height - y1, height - y0
+    return (x0, y0, x1, y1)
+
+
 def layer_index(name):
     return int(name[1:]) if re.fullmatch(r"M\d+", name) else 0
 
@@ -233,21 +260,107 @@ def check_pin_tracks(report, pins, tracks, supply, directions, listed, clearance
                      % (", moved: %s" % (moved + missing)[:5] if moved or missing else ""))
 
 
+# RECTANGLE
+# The die is the core, as the rows span it, plus the margins, and the core's
+# height is a setting.
+def check_rectangle_outline(report, settings, die, core, rows, blockages):
+    margin_x = float(settings["die_margin_x"])
+    margin_y = float(settings["die_margin_y"])
+    spanned = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows)) \
+        if rows else (0.0, 0.0, 0.0, 0.0)
+    report.check(rows and abs(die[0]) < TOLERANCE and abs(die[1]) < TOLERANCE
+                 and all(abs(a - b) < TOLERANCE for a, b in zip(spanned, core)),
+                 "die %.3f x %.3f um, rows over %.3f x %.3f um from (%.3f, %.3f), margins %.3f and %.3f um"
+                 % (die[2] - die[0], die[3] - die[1], spanned[2] - spanned[0], spanned[3] - spanned[1],
+                    spanned[0], spanned[1], margin_x, margin_y))
+    height = core[3] - core[1]
+    report.check(abs(height - float(settings["core_height"])) < TOLERANCE,
+                 "core height %.3f um, set %s um" % (height, settings["core_height"]))
+    area = (die[2] - die[0]) * (die[3] - die[1])
+    limit = float(settings["die_area_limit"])
+    report.check(area <= limit, "die area %.1f um2, limit %.0f um2" % (area, limit))
+    hard = [b for b in blockages if b[0] is None and not b[1]]
+    report.check(not hard, "no hard placement blockage (no notch), found %d" % len(hard))
+    routing = [b for b in blockages if b[0] is not None]
+    report.check(not routing, "no routing obstruction, found %d" % len(routing))
+
+
+# A bank's rd_out pins lie in the half of it nearer the middle band. Banks
+# of either row end flush with the west and east edges, short of the east one
+# by less than a macro step, since the bank pitch is a whole number of steps.
+def check_rectangle_rows(report, settings, core, banks, windows, components, box_of, rd_out, sizes):
+    channel = float(settings["bank_channel"])
+    step = float(settings["macro_x_step"])
+    for lanes, orients, edge in ((range(0, 4), UPPER_ORIENT, "north"), (range(4, 8), LOWER_ORIENT, "south")):
+        if not all(lane in banks for lane in lanes):
+            continue
+        boxes = [box_of(banks[lane]) for lane in lanes]
+        for lane, box in zip(lanes, boxes):
+            master, _, _, _, placed = components[banks[lane]]
+            orient = ORIENT.get(placed)
+            report.check(orient == orients[lane], "bank %d orientation %s, wanted %s" % (lane, orient, orients[lane]))
+            flush = abs(box[3] - core[3]) < TOLERANCE if edge == "north" else abs(box[1] - core[1]) < TOLERANCE
+            report.check(flush and inside(box, core), "bank %d flush with the %s edge" % (lane, edge))
+            pins = [orient_box(b, placed, *sizes[master]) for b in rd_out]
+            middle = (box[3] - box[1]) / 2
+            if edge == "north":
+                facing = pins and max(p[3] for p in pins) <= middle
+            else:
+                facing = pins and min(p[1] for p in pins) >= middle
+            report.check(bool(facing), "bank %d rd_out in its half toward the middle band" % lane)
+        gaps = [boxes[k + 1][0] - boxes[k][2] for k in range(3)]
+        west, east = boxes[0][0] - core[0], core[2] - boxes[3][2]
+        report.check(abs(west) < TOLERANCE and -TOLERANCE < east < step
+                     and channel - 1 <= gaps[0] <= channel + 10 and channel - 1 <= gaps[2] <= channel + 10 and gaps[1] > 0,
+                     "banks %d to %d west to east, pairs %.3f and %.3f um in from the west and east edges, "
+                     "channels %.1f and %.1f um, %.1f um between the pairs"
+                     % (lanes[0], lanes[-1], west, east, gaps[0], gaps[2], gaps[1]))
+    if not all(lane in banks for lane in (5, 6)):
+        return
+    gap = (box_of(banks[5])[2], core[1], box_of(banks[6])[0], core[3])
+    track = float(settings["pin_step"]) / 4
+    for name in windows:
+        box = box_of(name)
+        orient = ORIENT.get(components[name][4])
+        rise = box[1] - core[1]
+        report.check(orient == "R0" and -TOLERANCE < rise < track and inside(box, gap),
+                     "window memory %s, flush with the south edge (%.3f um up) between the south pairs" % (orient, rise))
+
+
+def rectangle_pin_place(name, pin, die, north_gap, south_gap, band):
+    layer, x0, y0, x1, y1 = pin
+    if name.startswith(("s_axis_", "scan_")):
+        return y1 >= die[3] - TOLERANCE and north_gap[0] <= x0 and x1 <= north_gap[1]
+    if name.startswith("psum_in_"):
+        return x0 <= die[0] + TOLERANCE and band[0] <= y0 and y1 <= band[1]
+    if name.startswith("psum_out_"):
+        return x1 >= die[2] - TOLERANCE and band[0] <= y0 and y1 <= band[1]
+    if name.startswith(SOUTH_PORTS):
+        return y0 <= die[1] + TOLERANCE and south_gap[0] <= x0 and x1 <= south_gap[1]
+    return False
+
+
 def main():
     args = sys.argv[1:]
     pins_only = "--pins-only" in args
     args = [a for a in args if a != "--pins-only"]
-    listed_path = None
-    if "--floorplan-pins" in args:
-        k = args.index("--floorplan-pins")
-        if k + 1 >= len(args):
-            sys.exit("usage: check_floorplan.py [--pins-only] [--floorplan-pins LIST] DEF")
-        listed_path = args[k + 1]
-        del args[k:k + 2]
+    usage = "usage: check_floorplan.py [--pins-only] [--floorplan-pins LIST] [--settings TCL] DEF"
+    options = {}
+    for option in ("--floorplan-pins", "--settings"):
+        if option in args:
+            k = args.index(option)
+            if k + 1 >= len(args):
+                sys.exit(usage)
+            options[option] = args[k + 1]
+            del args[k:k + 2]
     if len(args) != 1:
-        sys.exit("usage: check_floorplan.py [--pins-only] [--floorplan-pins LIST] DEF")
+        sys.exit(usage)
+    listed_path = options.get("--floorplan-pins")
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     settings = read_settings(os.path.join(root, "flow", "config.tcl"))
+    if "--settings" in options:
+        read_settings(options["--settings"], settings)
+    rectangle = settings.get("outline") == "rectangle"
     platform_dir = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     sizes = read_sizes(platform_dir)
     directions = read_directions(os.path.join(platform_dir, "lef", "asap7_tech_1x_201209.lef"))
@@ -274,59 +387,77 @@ def main():
     margin_x = float(settings["die_margin_x"])
     margin_y = float(settings["die_margin_y"])
     core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
-    die_width, die_height = float(settings["die_width"]), float(settings["die_height"])
-    report.check(abs(die[0]) < TOLERANCE and abs(die[1]) < TOLERANCE and abs(die[2] - die_width) < TOLERANCE
-                 and abs(die[3] - die_height) < TOLERANCE,
-                 "die %.3f x %.3f um, outline %.3f x %.3f um" % (die[2] - die[0], die[3] - die[1], die_width, die_height))
+    if rectangle:
+        check_rectangle_outline(report, settings, die, core, rows, blockages)
 
-    hard = [b[2] for b in blockages if b[0] is None and not b[1]]
-    report.check(len(hard) == 1, "one hard placement blockage (the notch), found %d" % len(hard))
-    if not hard:
-        print("0 passed, %d failed" % (report.failed))
-        return 1
-    notch = hard[0]
-    mid_x, mid_y = notch[0], notch[1]
-    report.check(abs(mid_x - float(settings["notch_x"])) < TOLERANCE and abs(mid_y - float(settings["notch_y"])) < TOLERANCE
-                 and abs(notch[2] - die[2]) < TOLERANCE and abs(notch[3] - die[3]) < TOLERANCE,
-                 "notch from (%.3f, %.3f) to the north-east corner, outline corner (%s, %s)"
-                 % (mid_x, mid_y, settings["notch_x"], settings["notch_y"]))
-    quarters = {
-        "north-west": (core[0], mid_y, mid_x, core[3]),
-        "south-west": (core[0], core[1], mid_x, mid_y),
-        "south-east": (mid_x, core[1], core[2], mid_y),
-    }
+        # UTILIZATION
+        used = 0.0
+        for name, (master, status, x, y, orient) in components.items():
+            if x is None or master not in sizes or master.startswith(("FILLER", "DECAP")):
+                continue
+            box = box_of(name)
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            if core[0] <= centre[0] < core[2] and core[1] <= centre[1] < core[3]:
+                used += (box[2] - box[0]) * (box[3] - box[1])
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        band_low, band_high = (float(v) for v in settings["utilization_band"].split())
+        start = 100 * used / core_area
+        report.check(band_low <= start <= band_high, "rectangular core starts at %.1f %% of %.1f um2, band %.0f to %.0f %%"
+                     % (start, core_area, band_low, band_high))
+    else:
+        die_width, die_height = float(settings["die_width"]), float(settings["die_height"])
+        report.check(abs(die[0]) < TOLERANCE and abs(die[1]) < TOLERANCE and abs(die[2] - die_width) < TOLERANCE
+                     and abs(die[3] - die_height) < TOLERANCE,
+                     "die %.3f x %.3f um, outline %.3f x %.3f um" % (die[2] - die[0], die[3] - die[1], die_width, die_height))
 
-    # NOTCH
-    for layer in settings["notch_layers"].split():
-        covered = [b for b in blockages if b[0] == layer and b[2][0] <= mid_x + TOLERANCE
-                   and b[2][1] <= mid_y + 0.05 and b[2][2] >= die[2] - TOLERANCE and b[2][3] >= die[3] - TOLERANCE]
-        report.check(len(covered) > 0, "routing obstruction on %s over the notch" % layer)
-    report.check(not any(overlap(r, notch) for r in rows), "no rows in the notch")
-    intruders = [n for n, c in components.items() if c[2] is not None and c[0] in sizes and overlap(box_of(n), notch)]
-    report.check(not intruders, "no cell in the notch%s" % (", found %s" % intruders[:3] if intruders else ""))
-    inner = [n for n, p in pins.items() if p and overlap(p[1:], notch)]
-    report.check(not inner, "no pin in the notch%s" % (", found %s" % inner[:3] if inner else ""))
+        hard = [b[2] for b in blockages if b[0] is None and not b[1]]
+        report.check(len(hard) == 1, "one hard placement blockage (the notch), found %d" % len(hard))
+        if not hard:
+            print("0 passed, %d failed" % (report.failed))
+            return 1
+        notch = hard[0]
+        mid_x, mid_y = notch[0], notch[1]
+        report.check(abs(mid_x - float(settings["notch_x"])) < TOLERANCE and abs(mid_y - float(settings["notch_y"])) < TOLERANCE
+                     and abs(notch[2] - die[2]) < TOLERANCE and abs(notch[3] - die[3]) < TOLERANCE,
+                     "notch from (%.3f, %.3f) to the north-east corner, outline corner (%s, %s)"
+                     % (mid_x, mid_y, settings["notch_x"], settings["notch_y"]))
+        quarters = {
+            "north-west": (core[0], mid_y, mid_x, core[3]),
+            "south-west": (core[0], core[1], mid_x, mid_y),
+            "south-east": (mid_x, core[1], core[2], mid_y),
+        }
 
-    # UTILIZATION
-    used = defaultdict(float)
-    for name, (master, status, x, y, orient) in components.items():
-        if x is None or master not in sizes or master.startswith(("FILLER", "DECAP")):
-            continue
-        box = box_of(name)
-        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        # NOTCH
+        for layer in settings["notch_layers"].split():
+            covered = [b for b in blockages if b[0] == layer and b[2][0] <= mid_x + TOLERANCE
+                       and b[2][1] <= mid_y + 0.05 and b[2][2] >= die[2] - TOLERANCE and b[2][3] >= die[3] - TOLERANCE]
+            report.check(len(covered) > 0, "routing obstruction on %s over the notch" % layer)
+        report.check(not any(overlap(r, notch) for r in rows), "no rows in the notch")
+        intruders = [n for n, c in components.items() if c[2] is not None and c[0] in sizes and overlap(box_of(n), notch)]
+        report.check(not intruders, "no cell in the notch%s" % (", found %s" % intruders[:3] if intruders else ""))
+        inner = [n for n, p in pins.items() if p and overlap(p[1:], notch)]
+        report.check(not inner, "no pin in the notch%s" % (", found %s" % inner[:3] if inner else ""))
+
+        # UTILIZATION
+        used = defaultdict(float)
+        for name, (master, status, x, y, orient) in components.items():
+            if x is None or master not in sizes or master.startswith(("FILLER", "DECAP")):
+                continue
+            box = box_of(name)
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            for quarter, area in quarters.items():
+                if area[0] <= centre[0] < area[2] and area[1] <= centre[1] < area[3]:
+                    used[quarter] += (box[2] - box[0]) * (box[3] - box[1])
+        l_area = sum((q[2] - q[0]) * (q[3] - q[1]) for q in quarters.values())
+        l_used = sum(used.values())
+        band_low, band_high = (float(v) for v in settings["utilization_band"].split())
+        limit = float(settings["quarter_limit"])
+        start = 100 * l_used / l_area
+        report.check(band_low <= start <= band_high,
+                     "L core starts at %.1f %% of %.1f um2, band %.0f to %.0f %%" % (start, l_area, band_low, band_high))
         for quarter, area in quarters.items():
-            if area[0] <= centre[0] < area[2] and area[1] <= centre[1] < area[3]:
-                used[quarter] += (box[2] - box[0]) * (box[3] - box[1])
-    l_area = sum((q[2] - q[0]) * (q[3] - q[1]) for q in quarters.values())
-    l_used = sum(used.values())
-    band_low, band_high = (float(v) for v in settings["utilization_band"].split())
-    limit = float(settings["quarter_limit"])
-    start = 100 * l_used / l_area
-    report.check(band_low <= start <= band_high,
-                 "L core starts at %.1f %% of %.1f um2, band %.0f to %.0f %%" % (start, l_area, band_low, band_high))
-    for quarter, area in quarters.items():
-        share = used[quarter] / ((area[2] - area[0]) * (area[3] - area[1]))
-        report.check(share < limit, "%s quarter at %.1f %%" % (quarter, 100 * share))
+            share = used[quarter] / ((area[2] - area[0]) * (area[3] - area[1]))
+            report.check(share < limit, "%s quarter at %.1f %%" % (quarter, 100 * share))
 
     # MACROS
     banks = {}
@@ -340,25 +471,29 @@ def main():
     report.check(sorted(banks) == list(range(8)) and len(windows) == 1, "eight banks by lane and one window memory")
     for name in list(banks.values()) + windows:
         report.check(components[name][1] == "FIXED", "%s fixed" % name)
-    channel = float(settings["bank_channel"])
-    for lanes, orients, edge, quarter in ((range(0, 4), UPPER_ORIENT, "north", "north-west"),
-                                          (range(4, 8), LOWER_ORIENT, "south", "south-east")):
-        if not all(lane in banks for lane in lanes):
-            continue
-        boxes = [box_of(banks[lane]) for lane in lanes]
-        for lane, box in zip(lanes, boxes):
-            orient = ORIENT.get(components[banks[lane]][4])
-            report.check(orient == orients[lane], "bank %d orientation %s, wanted %s" % (lane, orient, orients[lane]))
-            flush = abs(box[3] - core[3]) < TOLERANCE if edge == "north" else abs(box[1] - core[1]) < TOLERANCE
-            report.check(flush and inside(box, quarters[quarter]), "bank %d flush with the %s edge in the %s quarter" % (lane, edge, quarter))
-        gaps = [boxes[k + 1][0] - boxes[k][2] for k in range(3)]
-        report.check(channel - 1 <= gaps[0] <= channel + 10 and channel - 1 <= gaps[2] <= channel + 10 and 0 <= gaps[1] < 1,
-                     "banks %d to %d west to east, channels %.1f and %.1f um, pairs %.2f um apart" %
-                     (lanes[0], lanes[-1], gaps[0], gaps[2], gaps[1]))
-    for name in windows:
-        box = box_of(name)
-        report.check(inside(box, quarters["south-west"]) and abs(box[1] - core[1]) < TOLERANCE,
-                     "window memory flush with the south edge in the south-west quarter")
+    if rectangle:
+        rd_out = read_pin_boxes(os.path.join(platform_dir, "lef", "fakeram_256x64.lef"), r"rd_out\[\d+\]")
+        check_rectangle_rows(report, settings, core, banks, windows, components, box_of, rd_out, sizes)
+    else:
+        channel = float(settings["bank_channel"])
+        for lanes, orients, edge, quarter in ((range(0, 4), UPPER_ORIENT, "north", "north-west"),
+                                              (range(4, 8), LOWER_ORIENT, "south", "south-east")):
+            if not all(lane in banks for lane in lanes):
+                continue
+            boxes = [box_of(banks[lane]) for lane in lanes]
+            for lane, box in zip(lanes, boxes):
+                orient = ORIENT.get(components[banks[lane]][4])
+                report.check(orient == orients[lane], "bank %d orientation %s, wanted %s" % (lane, orient, orients[lane]))
+                flush = abs(box[3] - core[3]) < TOLERANCE if edge == "north" else abs(box[1] - core[1]) < TOLERANCE
+                report.check(flush and inside(box, quarters[quarter]), "bank %d flush with the %s edge in the %s quarter" % (lane, edge, quarter))
+            gaps = [boxes[k + 1][0] - boxes[k][2] for k in range(3)]
+            report.check(channel - 1 <= gaps[0] <= channel + 10 and channel - 1 <= gaps[2] <= channel + 10 and 0 <= gaps[1] < 1,
+                         "banks %d to %d west to east, channels %.1f and %.1f um, pairs %.2f um apart" %
+                         (lanes[0], lanes[-1], gaps[0], gaps[2], gaps[1]))
+        for name in windows:
+            box = box_of(name)
+            report.check(inside(box, quarters["south-west"]) and abs(box[1] - core[1]) < TOLERANCE,
+                         "window memory flush with the south edge in the south-west quarter")
 
     # KEEP-OUTS
     halo_x = float(settings["macro_halo_x"]) - TOLERANCE
@@ -391,13 +526,19 @@ def main():
 
     # PINS
     lower_top = max((box_of(banks[lane])[3] for lane in range(4, 8) if lane in banks), default=core[1])
+    if rectangle:
+        upper_bottom = min((box_of(banks[lane])[1] for lane in range(0, 4) if lane in banks), default=core[3])
+        north_gap = (box_of(banks[1])[2], box_of(banks[2])[0]) if 1 in banks and 2 in banks else (0.0, -1.0)
+        south_gap = (box_of(banks[5])[2], box_of(banks[6])[0]) if 5 in banks and 6 in banks else (0.0, -1.0)
     wrong = []
     for name, pin in pins.items():
         if pin is None:
             wrong.append(name + " (unplaced)")
             continue
         layer, x0, y0, x1, y1 = pin
-        if name.startswith("s_axis_"):
+        if rectangle:
+            good = rectangle_pin_place(name, pin, die, north_gap, south_gap, (lower_top, upper_bottom))
+        elif name.startswith("s_axis_"):
             good = (abs(x1 - mid_x) < 1 and y0 >= mid_y) or (abs(y1 - mid_y) < 1 and x0 >= mid_x)
         elif name.startswith("psum_in_"):
             good = x0 <= die[0] + TOLERANCE and y1 <= mid_y

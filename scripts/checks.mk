@@ -98,6 +98,8 @@ endef
 check-cases: $(UTIL_DB)
 	$(call expect_failure,PLATFORM_DIR=$(CHECK_PLATFORM) $(PYTHON) scripts/check_floorplan.py --pins-only \
 	  --floorplan-pins tests/cases/notch_pins_floorplan.txt tests/cases/notch_pins.def,floorplan_pins,^FAIL)
+	$(call expect_failure,PLATFORM_DIR=$(CHECK_PLATFORM) $(PYTHON) scripts/check_floorplan.py --settings flow/compact.tcl \
+	  tests/cases/rectangle_pins.def,floorplan_rectangle_pins,^FAIL .*ports on their edges)
 	$(call expect_failure,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$(UTIL_DB) UTILIZATION_BAND="40 45" \
 	  $(ROUTER_RUN) scripts/utilization.tcl,utilization_band,^Utilization: the L core starts)
 	$(call expect_failure,$(PYTHON) scripts/vt_share.py tests/cases/vt_slvt_heavy.v,vt_share,SLVT|FAIL)
