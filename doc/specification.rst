@@ -1411,10 +1411,10 @@ report gives it (``build/pnr_compact/reports/4_place_utilization.rpt``).
 
 Placement put the north gap and the channels 4 to 8 points over their
 budgets and the middle band 2 points under, with no region above 61.5%. The
-script skips instances whose plain names hold a ``$``, the 175 clock gates
-that synthesis inferred and the two reset registers (46.5 um2), so its
-units add up to 7,980.4 um2 against the floorplan's 8,026.9 um2, and the
-budget leaves those cells out.
+175 clock gates that synthesis inferred carry its names, not their unit's, so
+the script lists them with their enable logic and the two reset registers
+as ``top`` (103.4 um2), and the budget leaves them out. They are placed beside
+the registers that they gate.
 
 Power grid
 ~~~~~~~~~~

@@ -54,28 +54,26 @@ Region budget
 -------------
 
 ``make compact-unit-area`` gives the synthesis's cell area by unit, each gate
-counted with the unit of the nearest register it feeds. Scaled by the scan
-growth (1.152), the units planned into each region fill it as placement later
-did (``build/pnr_compact/reports/4_place_utilization.rpt``; a region's
-density is its cells over its area less its macros, taps and spare cells
-included):
+counted with the unit of the nearest register it feeds. With the scan growth
+added, the budget of the specification (section The compact derivative,
+Density by region) puts the lanes' first stages beside their banks, the
+ingress in the north gap, the control and the window memory in the south gap
+and the rest in the middle band. Placement followed it
+(``build/pnr_compact/reports/4_place_utilization.rpt``; a region's density is
+its cells over its area less its macros, taps and spare cells included):
 
-==================  =========  ========================================  =======  ======
-region              area um2   units planned                             planned  placed
-==================  =========  ========================================  =======  ======
-north gap           3,587      ingress (1,690 um2)                       54%      59.5%
-south gap           3,587      registers, aperture, sequencer, APB       57%      57.6%
-                               (1,720 um2), window memory (88 um2)
-4 bank channels     4 x 845    lanes beside their banks, capped at 60%   at most  30.4 to
-                                                                         60%      31.9%
-middle band         6,913      rest of the lanes, apodization,           61%      61.5%
-                               reduction, cascade (1,329 um2)
-core                23,098     everything, macros included               65.0%    65.7%
-==================  =========  ========================================  =======  ======
+==================  =========  =======  ==============
+region              area um2   budget   placed
+==================  =========  =======  ==============
+each bank channel   845.4      24%      30.4 to 31.9%
+north gap           3,587.1    55.2%    59.5%
+south gap           3,587.1    58.1%    57.6%
+middle band         6,913.1    63.5%    61.5%
+core                23,097.5   65.0%    65.7%
+==================  =========  =======  ==============
 
-The lanes (3,243 um2) fill their channels to only about 31%, so their
-remaining logic lies in the middle band beside the apodization and the
-reduction, as planned.
+The channels keep the L's 60% cap for the global placer and stay near 31%,
+which leaves the banks' pin edges room for their wires.
 
 Pins
 ----
