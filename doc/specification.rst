@@ -1459,4 +1459,21 @@ figure. Hold buffers are traced by class and cause as in the releases.
 Spare flops on the tree
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The spare flops hang on the free-running tree, as in the spare-cell base.
+The spare flops are clocked as in the spare-cell base. Each cluster is placed
+after global placement, before the tree, among functional registers, and its
+two flops are scan flops on the free-running ``clk`` in the 32 chains. The
+tree builder then takes them into ordinary leaf nets, with no branch, level
+or leaf buffer of their own. We keep that because the base's tree showed
+that the spare flops did not cause its skew step: every one lay within
+3.2 um of a functional register, 64 of the 70 shared a leaf with functional
+registers, and none added a level or a branch. The step came from the SRAM
+clock entries, which the tree stage hangs four levels above the leaf nearest
+each SRAM after the builder has balanced the tree. In the base two of them
+landed on a weak branch net of the lower arm and delayed its registers by
+about 25 ps (runs/spares_base.rst, Cause of the skew step).
+
+The compact's tree is therefore traced by region with the entries in
+(``make compact-tree-levels``) before its skew target is judged. Its SRAM
+entries all land at the top of the tree, three on the clock port's net and
+six on the root buffer's, so no branch carries an entry, and the latest
+region's registers arrive 4.1 ps after the earliest region's.
