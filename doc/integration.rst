@@ -641,6 +641,21 @@ implants, M1 and the upper metals included.
      - 3
      - 0.003
 
+Routing layers of the next metal change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change stage takes its routing layers as a setting (``make line-start
+LS_LAYERS=M2-M7`` is the released value). Routed again on M2 to M4 into a
+scratch folder, the line-start change routed with no violations, its
+``line_start`` slacks stayed within 6 ps of the released layout's, and it
+changed six masks (M2 to M4 and V1 to V3) instead of eight
+(runs/line_start_layers.rst). The next metal-only change on the spare-cell
+base is therefore given M2 to M4, and the range is widened one layer at a
+time only if it does not route. A change that reaches a port or an SRAM pin
+needs M4 in any case. M2 to M3 cannot be used with the stage as it stands,
+since global routing stops on the SRAMs' unused outputs, whose pins lie only
+on M4.
+
 The compact derivative
 ----------------------
 
