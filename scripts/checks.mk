@@ -11,6 +11,7 @@ FANOUT_DB ?= build/pnr/7_final.odb
 VT_DESIGN ?= build/pnr/final.def
 UTIL_DB ?= build/pnr/4_place.odb
 UTIL_QUARTER_LIMIT ?=
+UTIL_REGION_LIMIT ?=
 BALANCE_DB ?= build/pnr/7_final.odb
 BALANCE_CLOCK_TREE ?= 1
 BALANCE_SPEF ?= build/pnr/7_final_slow.spef
@@ -48,6 +49,7 @@ check-vt: $(VT_DESIGN)
 
 check-util: $(UTIL_DB)
 	$(call run_check,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$< UTILIZATION_QUARTER_LIMIT=$(UTIL_QUARTER_LIMIT) \
+	  UTILIZATION_REGION_LIMIT=$(UTIL_REGION_LIMIT) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
 	  $(ROUTER_RUN) scripts/utilization.tcl,utilization,^Utilization:)
 
 check-balance: $(BALANCE_DB)
@@ -83,7 +85,8 @@ check-scan: $(SCAN_NETLIST) $(CHECK_MODELS)
 # BAD INPUTS
 # Each own check runs on an input of tests/cases that breaks its rule, and
 # must fail on it. The utilization check runs on the placed database against
-# a band that it does not meet.
+# a band that it does not meet, and on a rectangle that holds little but its
+# macros, which starts far below its band and fails a region limit of 0 %.
 CASES_DIR := $(CHECK_DIR)/cases
 
 define expect_failure
@@ -102,6 +105,10 @@ check-cases: $(UTIL_DB)
 	  tests/cases/rectangle_pins.def,floorplan_rectangle_pins,^FAIL .*ports on their edges)
 	$(call expect_failure,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$(UTIL_DB) UTILIZATION_BAND="40 45" \
 	  $(ROUTER_RUN) scripts/utilization.tcl,utilization_band,^Utilization: the L core starts)
+	$(call expect_failure,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DEF=tests/cases/rectangle_pins.def LAYOUT_SETTINGS=flow/compact.tcl \
+	  $(ROUTER_RUN) scripts/utilization.tcl,utilization_rectangle_band,^Utilization: the rectangular core starts)
+	$(call expect_failure,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DEF=tests/cases/rectangle_pins.def LAYOUT_SETTINGS=flow/compact.tcl \
+	  UTILIZATION_REGION_LIMIT=0 $(ROUTER_RUN) scripts/utilization.tcl,utilization_region_limit,^Utilization: above)
 	$(call expect_failure,$(PYTHON) scripts/vt_share.py tests/cases/vt_slvt_heavy.v,vt_share,SLVT|FAIL)
 	$(call expect_failure,PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_NETLIST=tests/cases/fanout_long.v CHECK_TOP=fanout_long \
 	  $(ROUTER_RUN) scripts/fanout_check.tcl,fanout,^Fanout:.*(over|above|FAIL)|^FAIL)
