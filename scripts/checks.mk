@@ -82,6 +82,19 @@ check-scan: $(SCAN_NETLIST) $(CHECK_MODELS)
 	$(call run_check,$(SIMULATE) scan_shift_tb $(CHECK_DIR)/scan_shift.sim $(CHECK_MODELS) $< tests/scan_shift_tb.sv \
 	  +chains=$(CHECK_DIR)/scan_chains.txt,scan_shift,^scan shift:|ERROR)
 
+# PORT LIST
+# The compact derivative must keep release 1.1's ports: names, directions and
+# widths, in any order.
+PORTS_REFERENCE ?= build/pnr_handshake/final.v
+PORTS_NETLIST ?= build/pnr_compact/final.v
+
+.PHONY: check-ports check-ports-cases
+check-ports: $(PORTS_REFERENCE) $(PORTS_NETLIST)
+	$(call run_check,$(PYTHON) scripts/port_list.py $(PORTS_REFERENCE) $(PORTS_NETLIST),port_list,^Ports:)
+
+check-ports-cases: $(PORTS_REFERENCE)
+	$(call expect_failure,$(PYTHON) scripts/port_list.py $(PORTS_REFERENCE) tests/cases/ports_changed.v,port_list,^Ports: [^ ]+ (width|direction))
+
 # BAD INPUTS
 # Each own check runs on an input of tests/cases that breaks its rule, and
 # must fail on it. The utilization check runs on the placed database against
