@@ -33,6 +33,27 @@ siamang_rbf_1100mhz,setup_slack_ns,0.026647
 siamang_rbf_1100mhz,synth_cells,50560
 siamang_rbf_1100mhz,timed_endpoints,68888
 siamang_rbf_1100mhz,wire_length_um,353057
+siamang_rbf_compact,bench_beam_sums_per_sample,4
+siamang_rbf_compact,bench_held_start_to_sum_cycles,22
+siamang_rbf_compact,bench_psum_latency_cycles,2
+siamang_rbf_compact,bench_register_access_cycles,6
+siamang_rbf_compact,bench_register_first_access_cycles,5
+siamang_rbf_compact,bench_window_access_max_cycles,8
+siamang_rbf_compact,bench_window_access_min_cycles,5
+siamang_rbf_compact,cell_area_um2,9696.21
+siamang_rbf_compact,core_area_um2,23097.5
+siamang_rbf_compact,die_area_um2,24040.9
+siamang_rbf_compact,excepted_endpoints,494
+siamang_rbf_compact,exceptions,10
+siamang_rbf_compact,hold_slack_ns,0.005025
+siamang_rbf_compact,max_delays_ns,1
+siamang_rbf_compact,period_ns,1
+siamang_rbf_compact,power_mw,33.8514
+siamang_rbf_compact,setup_slack_ns,0.048641
+siamang_rbf_compact,standard_cell_power_mw,13.2778
+siamang_rbf_compact,synth_cells,48401
+siamang_rbf_compact,timed_endpoints,69368
+siamang_rbf_compact,wire_length_um,325065
 siamang_rbf_handshake,bench_beam_sums_per_sample,4
 siamang_rbf_handshake,bench_psum_latency_cycles,2
 siamang_rbf_handshake,bench_register_access_cycles,6
