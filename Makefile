@@ -337,7 +337,7 @@ signoff: synth finish handoff handshake grade-place grade lowpower spares line-s
 	@$(MAKE) --no-print-directory -f scripts/handoff.mk $(LS_READBACK_VARS) handoff-readback || echo "handoff-readback (line_start)" >> $(FAILED_LIST)
 	@for check in $(CP_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $(CP_CHECK_VARS) $$check || echo "$$check (compact)" >> $(FAILED_LIST); done
-	@for check in check-equivalence-compact; do \
+	@for check in check-equivalence-compact compact-skew-limit-cases; do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
 	@$(MAKE) --no-print-directory -f scripts/handoff.mk $(CP_READBACK_VARS) handoff-readback || echo "handoff-readback (compact)" >> $(FAILED_LIST)
 	@while [ ! -f $(CP_SIGNOFF_STATUS) ]; do sleep 10; done; cat build/signoff/compact.log; \

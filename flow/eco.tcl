@@ -100,6 +100,7 @@ if {[llength $listed] == 0 && !($repair && $misses)} {
   puts $report "no change"
   close $report
   file copy -force $input $results/6_eco.odb
+  file mtime $results/6_eco.odb [clock seconds]
   exit 0
 }
 
