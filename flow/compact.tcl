@@ -24,3 +24,8 @@ set stream_pin_share 0.5                ;# part of the north gap, from its west 
 # The L's 30 um grid gives the rectangle 24 clusters, 0.8 % of the cells, so
 # the pitch is narrowed to give five bands of rows and about 1 %.
 set spare_pitch 26.0
+
+# REGION DENSITY
+# No region of the rectangle may start above this, in percent, after
+# placement. The middle band, the densest, was budgeted at 63.5%.
+set region_limit 75
