@@ -219,3 +219,22 @@ draw, which is not a layout run, is recorded in ``mutants_seed2.rst``.
      - 0
      - 0
      - 0 cells added, removed, moved or resized; 6 nets rerouted
+   * - `compact_floorplan <compact_floorplan.rst>`_
+     - patched source, flow of 811c35c
+     - compact, through global route: outline from 65% start, 0 overflow
+     - +41.3 (global route)
+     - 0
+     - +1.4
+     - 0
+     - n/a
+     - core 23,097.5 um2, die 24,040.9 um2
+   * - `compact_signoff <compact_closure.rst>`_
+     - patched source, flow of 811c35c
+     - compact, full sign-off with ``--record``, SIGNOFF PASS
+     - +48.6
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,696.2 um2 of cells, 54,022 placed cells, 464 spare cells, 1,062 hold
+       buffers
