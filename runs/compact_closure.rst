@@ -42,6 +42,51 @@ or antenna violation:
 The ECO stage found nothing to repair on the extracted wires (setup
 +40.5 ps, hold +3.5 ps at its estimate), so the routed database is final.
 
+Sign-off
+--------
+
+``signoff run -j 7 signoff/siamang_rbf_compact.toml --record`` (21 figures
+written to ``runs/signoff.csv``); the goals check holds the die, both power
+goals and the bench's latency and throughput:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  structure    7 of 7 items passed, 39 s
+   PASS  design       14 of 14 items passed, 81 s
+   PASS  lvs          7 of 7 items passed, 146 s
+   PASS  equiv        6 of 6 items passed, 148 s
+   PASS  grid         7 of 7 items passed, 167 s
+   PASS  crossings    5 of 5 items passed, 172 s
+   PASS  electrical   13 of 13 items passed, 188 s
+   PASS  parasitics   3 of 3 items passed, 191 s
+   PASS  slack        36 of 36 items passed, 195 s
+   PASS  corners      11 of 11 items passed, 196 s
+   PASS  macros       11 of 11 items passed, 460 s
+   PASS  exceptions   3 of 3 items passed, 570 s
+   PASS  constrained  19 of 19 items passed, 571 s
+   PASS  clocks       16 of 16 items passed, 571 s
+   PASS  sdc          21 of 21 items passed, 571 s
+   PASS  bench        16 of 16 items passed, 584 s
+   PASS  power        4 of 4 items passed, 670 s
+   PASS  routing      6 of 6 items passed, 779 s
+   PASS  coverage     3 of 3 items passed, 802 s
+   PASS  rtl          7 of 7 items passed, 823 s
+   PASS  ir           2 of 2 items passed, 877 s
+   PASS  drc          3 of 3 items passed, 1151 s
+   PASS  gatesim      24 of 24 items passed, 1250 s
+   PASS  mutants      2 of 2 items passed, 1288 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS siamang_rbf_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Worst paths
 -----------
 
