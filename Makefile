@@ -248,10 +248,10 @@ GRADE_READBACK_VARS = HANDOFF_DIR=$(GRADE_HANDOFF_DIR) READBACK_DIR=build/handof
   READBACK_CONFIG=$(GRADE_CONFIG) READBACK_NAME=$(DESIGN_NAME)_$(GRADE)
 
 # RELEASED LAYOUTS
-# Releases 1.0, 1.1, 1.2 (the grade), 1.3 (the derivative) and 1.4 (the
-# spare-cell base and the line-start change) must rebuild to their released
-# final DEFs, and the floorplan of release 1.0 to the pin list that the later
-# layouts take.
+# Releases 1.0, 1.1, 1.2 (the grade), 1.3 (the derivative), 1.4 (the
+# spare-cell base and the line-start change) and 1.5 (the compact) must
+# rebuild to their released final DEFs, and the floorplan of release 1.0 to
+# the pin list that the later layouts take.
 RELEASE_PINS := flow/release_pins.txt
 
 .PHONY: check-release-defs check-release-defs-cases check-release-pins check-release-pins-cases
