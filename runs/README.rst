@@ -238,3 +238,13 @@ draw, which is not a layout run, is recorded in ``mutants_seed2.rst``.
      - 0
      - 9,696.2 um2 of cells, 54,022 placed cells, 464 spare cells, 1,062 hold
        buffers
+   * - `release_1_5 <release_1_5.rst>`_
+     - 9d54eea
+     - clean checkout, seven configurations, release bars on the line-start
+       change and the compact, SIGNOFF PASS on all seven
+     - +48.6 (compact)
+     - 0
+     - +5.0 (compact)
+     - 0
+     - 0
+     - 9,696.2 um2 of cells, 54,022 placed cells (compact)
