@@ -451,10 +451,10 @@ flops and the kinds kept by the metal-only change held up.
        too, and the plan relied on a core reset after scan test that the
        specification did not require.
      - low
-     - The specification's test section requires a core reset after every
-       scan test before functional use.
+     - The specification's test section requires both resets, applied as at
+       power-up, after every scan test before functional use.
      - the specification (Test), and the scan shift check, which ends with
-       a core reset
+       both resets
 
 The compact derivative after release 1.4
 ----------------------------------------

@@ -147,6 +147,8 @@ simulation of the chip. The minimum length holds for every APB reset, not
 only the one at power-up. A reset controller that can give ``apb_rst_n`` a
 shorter pulse, for example from a glitch, must stretch it. After power-up
 the parameter sets and the window are undefined until written and committed.
+After every scan test both resets must be applied as at power-up before
+functional use, since the handshake flops of both domains hold scan data.
 
 A core reset alone (``rst_n`` low):
 

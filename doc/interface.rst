@@ -323,6 +323,9 @@ access before.
    * - window read or write
      - 5 to 7
      - 6 to 8
+   * - refused access (address not listed or not aligned, or core in reset)
+     - 5
+     - 6
 
 The request rises at the end of the setup phase. It crosses into the core in
 2 or 3 ``clk`` cycles, and the core acknowledges a register access 4 cycles
@@ -472,8 +475,8 @@ the reset can fall on either side:
   ``rst_n`` rises gets ``apb_pslverr``. An access in between can get either,
   and ``apb_pslverr`` means that it had no effect.
 - The APB reset takes hold at the third ``apb_clk`` edge after ``apb_rst_n``
-  falls, or at the fourth. An access whose ``apb_pready`` came before that
-  edge is complete. One whose setup phase ended at that edge or earlier has
+  falls, or at the fourth. An access whose ``apb_pready`` is high no later
+  than the cycle after that edge is complete. One whose setup phase ended at that edge or earlier has
   raised its request and is dropped or executed in full, without an answer.
   A later one is not started until the reset ends.
 

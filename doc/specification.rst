@@ -80,7 +80,8 @@ the new line is then the cycle::
 Every ``line_start`` restarts the slot counters in cycle ``R(0, 0)``, whether
 or not it lies on the old grid. The slots of the old schedule from that cycle
 on are cut, so a beam whose last read slot had not come is never sent. A
-``line_start`` that arrives while a line runs and is not a whole number of
+line runs from its ``line_start`` on. A ``line_start`` that arrives while a
+line runs and is not a whole number of
 frames after the previous one sets ``STATUS.OFF_GRID``. Two line starts
 fewer than ``10 + O`` cycles apart each restart the counters, at their own
 ``R(0, 0)``.
@@ -256,7 +257,8 @@ The pair is masked, and its slot left idle, when any of these holds:
 - ``i < 0`` (before the line's sample 0);
 - ``n = 16383``;
 - beat ``w`` has not been written yet (``w`` is not below the channel's
-  written count). This case also sets ``STATUS.UNDERRUN``.
+  written count). This case also sets ``STATUS.UNDERRUN`` when no other
+  case of the list masks the pair.
 
 The delay window follows from the history. At the reads of frame ``n`` the
 newest beat that can have been written is ``(n - 5) div 4``, and beat ``w``
@@ -424,7 +426,7 @@ bit clear keeps the active set, so a line start in the middle of an update
 never activates a half-written set. Reads return the shadow set.
 ``CONTROL`` and ``ELEMENT_BASE`` act directly. ``CONTROL.OFFSET`` is sampled
 at each ``line_start``, and ``ELEMENT_BASE`` should only change between
-lines, because which refreshes see a change during a line is free.
+lines, because which pairs see a change during a line is free.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -605,9 +607,10 @@ the ``apb_clk`` domain to the ``clk`` domain does so through a lockup latch.
 No chain ends on a synchronizer's first stage. The RTL declares the scan
 ports and ties ``scan_out`` low until the chains are stitched.
 
-A core reset must follow every scan test before functional use. After a
-shift every flop holds scan data, ``line_start_previous`` of the line-start
-change included. The reset clears the control state, and
+Both resets must follow every scan test before functional use, applied as
+at power-up (Power-up), because the APB slave's handshake flops hold scan
+data too. After a shift every flop holds scan data, ``line_start_previous``
+of the line-start change included. The core reset clears the control state, and
 ``line_start_previous`` takes the pin's value during it. A core reset keeps
 the parameter sets, which then hold scan data too, so they must be written
 and committed again.
