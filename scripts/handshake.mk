@@ -9,7 +9,8 @@ HS_SYN := $(HS_DIR)/syn
 HS_PNR ?= build/pnr_handshake
 HS_HANDOFF_DIR ?= build/handoff_handshake
 HS_BASE_DB := $(PNR_DIR)/7_final.odb
-HS_PATCHES := eco/handshake/rtl.patch $(wildcard eco/handshake/bench.patch eco/handshake/four_state.patch)
+HS_PATCHES := eco/handshake/rtl.patch $(wildcard eco/handshake/bench.patch eco/handshake/four_state.patch) \
+  eco/reset/rtl.patch $(wildcard eco/reset/bench.patch)
 HS_NETLIST := $(HS_SYN)/siamang_rbf.v
 HS_CONES := $(HS_DIR)/cones.tsv
 HS_CHANGES := $(HS_DIR)/changes.txt
