@@ -7,6 +7,8 @@ PNR_DIR ?= build/pnr
 REPORTS_DIR = $(PNR_DIR)/reports
 PYTHON ?= python3
 SIGNOFF_CORES ?= 7
+# Flags for every sign-off run of make signoff, such as --record.
+SIGNOFF_FLAGS ?=
 
 -include tools/synthesis.mk
 include tools/layout.mk
@@ -248,10 +250,10 @@ GRADE_READBACK_VARS = HANDOFF_DIR=$(GRADE_HANDOFF_DIR) READBACK_DIR=build/handof
   READBACK_CONFIG=$(GRADE_CONFIG) READBACK_NAME=$(DESIGN_NAME)_$(GRADE)
 
 # RELEASED LAYOUTS
-# Releases 1.0, 1.1, 1.2 (the grade), 1.3 (the derivative), 1.4 (the
-# spare-cell base and the line-start change) and 1.5 (the compact) must
-# rebuild to their released final DEFs, and the floorplan of release 1.0 to
-# the pin list that the later layouts take.
+# Release 1.0 and the six layouts with the reset mend (release 1.1, the
+# grade, the derivative, the spare-cell base, the line-start change and the
+# compact) must rebuild to their final DEFs, and the floorplan of release 1.0
+# to the pin list that the later layouts take.
 RELEASE_PINS := flow/release_pins.txt
 
 .PHONY: check-release-defs check-release-defs-cases check-release-pins check-release-pins-cases
@@ -285,8 +287,8 @@ CP_SIGNOFF_STATUS = build/signoff/compact.status
 
 # One pair of sign-off runs: labels, configurations and output folders.
 define signoff_pair
-	@signoff run -j $(SIGNOFF_CORES) $(2) --out $(3) > build/signoff/$(1).log 2>&1 & first=$$!; \
-	  signoff run -j $(SIGNOFF_CORES) $(5) --out $(6) > build/signoff/$(4).log 2>&1 & second=$$!; \
+	@signoff run -j $(SIGNOFF_CORES) $(2) $(SIGNOFF_FLAGS) --out $(3) > build/signoff/$(1).log 2>&1 & first=$$!; \
+	  signoff run -j $(SIGNOFF_CORES) $(5) $(SIGNOFF_FLAGS) --out $(6) > build/signoff/$(4).log 2>&1 & second=$$!; \
 	  $(PYTHON) scripts/memory_peak.py --label "$(7)" --pid $$first --pid $$second --out $(SIGNOFF_MEMORY) & memory=$$!; \
 	  wait $$first || echo "signoff run $(2)" >> $(FAILED_LIST); \
 	  wait $$second || echo "signoff run $(5)" >> $(FAILED_LIST); \
@@ -299,7 +301,7 @@ signoff: synth finish handoff handshake grade-place grade lowpower spares line-s
 	$(call signoff_pair,base,signoff/$(DESIGN_NAME).toml,$(SIGNOFF_OUT),handshake,$(HS_CONFIG),$(HS_SIGNOFF_OUT),release 1.0 and 1.1)
 	$(call signoff_pair,grade,$(GRADE_CONFIG),$(GRADE_SIGNOFF_OUT),lowpower,$(LP_CONFIG),$(LP_SIGNOFF_OUT),grade and derivative)
 	$(call signoff_pair,spares,$(SP_CONFIG),$(SP_SIGNOFF_OUT),line_start,$(LS_CONFIG) $(LS_SIGNOFF_FLAGS),$(LS_SIGNOFF_OUT),spare-cell base and line-start change)
-	@rm -f $(CP_SIGNOFF_STATUS); { signoff run -j $(SIGNOFF_CORES) $(CP_CONFIG) $(CP_SIGNOFF_FLAGS) --out $(CP_SIGNOFF_OUT) \
+	@rm -f $(CP_SIGNOFF_STATUS); { signoff run -j $(SIGNOFF_CORES) $(CP_CONFIG) $(SIGNOFF_FLAGS) $(CP_SIGNOFF_FLAGS) --out $(CP_SIGNOFF_OUT) \
 	    > build/signoff/compact.log 2>&1 & run=$$!; \
 	  $(PYTHON) scripts/memory_peak.py --label "compact, beside the own checks" --pid $$run --out $(SIGNOFF_MEMORY) & memory=$$!; \
 	  wait $$run; echo $$? > $(CP_SIGNOFF_STATUS).new; wait $$memory || echo "memory of the compact" >> $(FAILED_LIST); \

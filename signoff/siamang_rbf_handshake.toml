@@ -144,48 +144,76 @@ except = [
   "_057608_", "_057609_", "_057610_", "_057611_", "_057612_", "_057613_", "_057614_", "_057615_",
   "_057616_", "_057617_", "_057618_", "_057619_", "_057620_", "_057621_", "_057622_", "_057623_",
   "_057624_", "_057625_", "_057626_", "_057627_", "_057628_", "_057629_", "_057630_", "_057631_",
-  "_057632_", "_057633_", "_057634_", "_057635_", "_083400_", "_083401_", "_083402_", "_083403_",
-  "_083404_", "_083535_", "_083536_", "_083537_", "_083538_", "_083539_", "_083540_", "_083541_",
-  "_083542_", "_083543_", "_083544_", "_083545_", "_083546_", "_083547_", "_083548_", "_083549_",
-  "_083550_", "_083551_", "_083552_", "_083553_", "_083554_", "_083555_", "_083556_", "_083557_",
-  "_083558_", "_083559_", "_083560_", "_083561_", "_083562_", "_083563_", "_083564_", "_083565_",
-  "_083566_", "_083567_", "_083568_", "_083569_", "_083570_", "_083571_", "_083572_", "_083573_",
-  "_083574_", "_083575_", "_083576_", "_083577_", "_083578_", "_083579_", "_083580_", "_083581_",
-  "_083582_", "_083583_", "_083584_", "_083585_", "_083586_", "_083587_", "_083588_", "_083589_",
-  "_083590_", "_083591_", "_085796_", "_085797_", "_085798_", "_085799_", "_085804_", "_085805_",
-  "_085817_", "_085818_", "_085831_", "_086049_", "_086050_", "_086051_", "_086312_", "_086313_",
-  "_086314_", "_086315_", "_086316_", "hold3468", "hold3469", "hold3470", "hold3471", "hold3472",
-  "hold3473", "hold3479", "hold3480", "hold3481", "hold3482", "hold3483", "hold3484", "hold3485",
-  "hold3486", "hold3487", "hold3491", "hold3492", "hold3493", "hold3494", "hold3495", "hold3496",
-  "hold3497", "hold3498", "hold3499", "hold3500", "hold3501", "hold3502", "hold3503", "hold3504",
-  "hold3505", "hold3506", "hold3507", "hold3508", "hold3509", "hold3510", "hold3511", "hold3512",
-  "hold3513", "hold3514", "hold3515", "hold3516", "hold3517", "hold3518", "hold3519", "hold3520",
-  "hold3521", "hold3522", "hold3523", "hold3524", "hold3525", "hold3526", "hold3527", "hold3528",
-  "hold3529", "hold3530", "hold3531", "hold3533", "hold3534", "hold3535", "hold3536", "hold3537",
-  "hold3538", "hold3539", "hold3540", "hold3541", "hold3542", "hold3543", "hold3544", "hold3545",
-  "hold3546", "hold3547", "hold3548", "hold3549", "hold3550", "hold3551", "hold3552", "hold3553",
-  "hold3554", "hold3555", "hold3556", "hold3557", "hold3558", "hold3559", "hold3560", "hold3561",
-  "hold3562", "hold3563", "hold3564", "hold3592", "hold3594", "hold3595", "hold3596", "hold3597",
-  "hold3598", "hold3599", "hold3600", "hold3643", "rebuffer1277", "rebuffer1279", "rebuffer1280", "rebuffer1281",
-  "rebuffer1282", "rebuffer1283", "rebuffer1284", "rebuffer1285", "rebuffer1286", "rebuffer1287", "rebuffer1586", "rebuffer2424",
-  "rebuffer2425", "rebuffer2464", "rebuffer2465", "rebuffer710", "rebuffer711", "rebuffer721", "rebuffer722", "rebuffer795",
-  "rebuffer796", "rebuffer798", "rebuffer799", "rebuffer800", "rebuffer802", "rebuffer804", "rebuffer806", "rebuffer808",
-  "rebuffer809", "rebuffer810", "rebuffer811", "rebuffer93",
+  "_057632_", "_057633_", "_057634_", "_057635_", "_059348_", "_059350_", "_059354_", "_059355_",
+  "_059356_", "_059357_", "_059358_", "_059359_", "_059360_", "_059361_", "_059362_", "_059363_",
+  "_059364_", "_059365_", "_059366_", "_059367_", "_059368_", "_059369_", "_059370_", "_059371_",
+  "_059372_", "_059374_", "_059377_", "_059378_", "_059379_", "_059380_", "_059381_", "_059382_",
+  "_059383_", "_059384_", "_059385_", "_059386_", "_059387_", "_059388_", "_059389_", "_059390_",
+  "_059391_", "_059392_", "_059393_", "_059394_", "_059395_", "_059396_", "_059397_", "_059398_",
+  "_059399_", "_059400_", "_059401_", "_059402_", "_059403_", "_059404_", "_059405_", "_059406_",
+  "_059407_", "_059408_", "_059410_", "_059411_", "_059412_", "_059413_", "_059414_", "_059415_",
+  "_059416_", "_059417_", "_059418_", "_059419_", "_059420_", "_059423_", "_059424_", "_059475_",
+  "_059478_", "_059479_", "_059494_", "_059495_", "_059496_", "_059497_", "_059498_", "_059499_",
+  "_059500_", "_059501_", "_059502_", "_059503_", "_059509_", "_059510_", "_059511_", "_059512_",
+  "_059513_", "_059514_", "_059515_", "_059516_", "_059517_", "_059518_", "_059519_", "_059520_",
+  "_059521_", "_059522_", "_059523_", "_059524_", "_059525_", "_059526_", "_059527_", "_059528_",
+  "_059529_", "_059530_", "_059531_", "_059533_", "_059534_", "_059535_", "_059536_", "_059537_",
+  "_059538_", "_059539_", "_059540_", "_059541_", "_059542_", "_059543_", "_059545_", "_059546_",
+  "_059549_", "_059550_", "_059551_", "_059552_", "_059553_", "_059554_", "_059555_", "_059556_",
+  "_059557_", "_059558_", "_059559_", "_059565_", "_059566_", "_059567_", "_059568_", "_059569_",
+  "_059570_", "_059571_", "_059572_", "_059573_", "_059574_", "_059575_", "_059576_", "_059577_",
+  "_059578_", "_059579_", "_059580_", "_059581_", "_059582_", "_059583_", "_059584_", "_059585_",
+  "_059586_", "_059587_", "_059588_", "_059589_", "_059590_", "_059591_", "_059608_", "_059609_",
+  "_059610_", "_059611_", "_059612_", "_059613_", "_059614_", "_059615_", "_059616_", "_059617_",
+  "_059618_", "_059619_", "_059620_", "_059621_", "_059622_", "_059623_", "_059624_", "_059625_",
+  "_059626_", "_059627_", "_059628_", "_059629_", "_059630_", "_059631_", "_059632_", "_059633_",
+  "_059634_", "_059635_", "_059636_", "_059637_", "_059638_", "_059639_", "_059640_", "_059641_",
+  "_059642_", "_059643_", "_059644_", "_059645_", "_059646_", "_059647_", "_059648_", "_059649_",
+  "_059650_", "_059651_", "_059652_", "_059653_", "_059654_", "_080050_", "_080051_", "_080052_",
+  "_083400_", "_083401_", "_083402_", "_083403_", "_083404_", "_083535_", "_083536_", "_083537_",
+  "_083538_", "_083539_", "_083540_", "_083541_", "_083542_", "_083543_", "_083544_", "_083545_",
+  "_083546_", "_083547_", "_083548_", "_083549_", "_083550_", "_083551_", "_083552_", "_083553_",
+  "_083554_", "_083555_", "_083556_", "_083557_", "_083558_", "_083559_", "_083560_", "_083561_",
+  "_083562_", "_083563_", "_083564_", "_083565_", "_083566_", "_083567_", "_083568_", "_083569_",
+  "_083570_", "_083571_", "_083572_", "_083573_", "_083574_", "_083575_", "_083576_", "_083577_",
+  "_083578_", "_083579_", "_083580_", "_083581_", "_083582_", "_083583_", "_083584_", "_083585_",
+  "_083586_", "_083587_", "_083588_", "_083589_", "_083590_", "_083591_", "_085796_", "_085797_",
+  "_085798_", "_085799_", "_085804_", "_085805_", "_085817_", "_085818_", "_085831_", "_086049_",
+  "_086050_", "_086051_", "_086312_", "_086313_", "_086314_", "_086315_", "_086316_", "hold3468",
+  "hold3469", "hold3470", "hold3471", "hold3472", "hold3473", "hold3479", "hold3480", "hold3481",
+  "hold3482", "hold3483", "hold3484", "hold3485", "hold3486", "hold3487", "hold3491", "hold3492",
+  "hold3493", "hold3494", "hold3495", "hold3496", "hold3497", "hold3498", "hold3499", "hold3500",
+  "hold3501", "hold3502", "hold3503", "hold3504", "hold3505", "hold3506", "hold3507", "hold3508",
+  "hold3509", "hold3510", "hold3511", "hold3512", "hold3513", "hold3514", "hold3515", "hold3516",
+  "hold3517", "hold3518", "hold3519", "hold3520", "hold3521", "hold3522", "hold3523", "hold3524",
+  "hold3525", "hold3526", "hold3527", "hold3528", "hold3529", "hold3530", "hold3531", "hold3533",
+  "hold3534", "hold3535", "hold3536", "hold3537", "hold3538", "hold3539", "hold3540", "hold3541",
+  "hold3542", "hold3543", "hold3544", "hold3545", "hold3546", "hold3547", "hold3548", "hold3549",
+  "hold3550", "hold3551", "hold3552", "hold3553", "hold3554", "hold3555", "hold3556", "hold3557",
+  "hold3558", "hold3559", "hold3560", "hold3561", "hold3562", "hold3563", "hold3564", "hold3592",
+  "hold3594", "hold3595", "hold3596", "hold3597", "hold3598", "hold3599", "hold3600", "hold3643",
+  "rebuffer1277", "rebuffer1279", "rebuffer1280", "rebuffer1281", "rebuffer1282", "rebuffer1283", "rebuffer1284", "rebuffer1285",
+  "rebuffer1286", "rebuffer1287", "rebuffer1330", "rebuffer1331", "rebuffer1332", "rebuffer1333", "rebuffer1334", "rebuffer1370",
+  "rebuffer1372", "rebuffer1373", "rebuffer1577", "rebuffer1586", "rebuffer1595", "rebuffer2424", "rebuffer2425", "rebuffer2464",
+  "rebuffer2465", "rebuffer247", "rebuffer3179", "rebuffer3180", "rebuffer672", "rebuffer710", "rebuffer711", "rebuffer721",
+  "rebuffer722", "rebuffer724", "rebuffer795", "rebuffer796", "rebuffer798", "rebuffer799", "rebuffer800", "rebuffer802",
+  "rebuffer804", "rebuffer806", "rebuffer808", "rebuffer809", "rebuffer810", "rebuffer811", "rebuffer93", "rebuffer943",
+  "remap2862", "remap2863", "remap2864",
 ]
 reason = "cells of the old fan-in cones of the changed registers, which drive nothing once the new cones are in and are removed"
 
 # ECO BOUNDS
-# The 696 cone cells, as many hold buffers as the old cones held (97), and
-# 10% of the cone cells for other repairs; at most the 690 cells of the old
+# The 902 cone cells, as many hold buffers as the old cones held (97), and
+# 10% of the cone cells for other repairs; at most the 904 cells of the old
 # cones; the new cells' nets and the neighbours that the router moves,
 # about three times as many.
 [[goal]]
 figure = "cells_added"
-max = 863
+max = 1089
 
 [[goal]]
 figure = "cells_removed"
-max = 690
+max = 904
 
 [[goal]]
 figure = "cells_moved"
