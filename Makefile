@@ -216,6 +216,7 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
 CHECKS_MK := scripts/checks.mk
 -include $(CHECKS_MK)
 include scripts/four_state.mk
+include scripts/reset_mend.mk
 -include tools/equivalence.mk
 OWN_CHECKS = $(shell test -f $(CHECKS_MK) && sed -n 's/^\(check-[A-Za-z0-9_-]*\):.*/\1/p' $(CHECKS_MK) | sort -u)
 FAILED_LIST = build/signoff/failed.txt
@@ -312,7 +313,7 @@ signoff: synth finish handoff handshake grade-place grade lowpower spares line-s
 	@for check in $(HS_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $(HS_CHECK_VARS) $$check || echo "$$check (handshake)" >> $(FAILED_LIST); done
 	@for check in check-four-state-handshake check-four-state-handshake-cases handshake-frozen-check \
-	    handshake-frozen-check-cases \
+	    handshake-frozen-check-cases check-reset-mend-cases \
 	    check-equivalence-handshake; do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(FAILED_LIST); done
 	@$(MAKE) --no-print-directory -f scripts/handoff.mk $(HS_READBACK_VARS) handoff-readback || echo "handoff-readback (handshake)" >> $(FAILED_LIST)
@@ -391,7 +392,7 @@ ci: handshake-source grade-source lowpower-source spares-source line-start-sourc
 	  wait $$compact || { status=1; echo "ci-compact failed"; }; \
 	  cat build/ci_grade.log build/ci_spares.log build/ci_compact.log; exit $$status
 
-ci-base: ci-bench ci-flow check-flow check-cases handshake-frozen-check-cases
+ci-base: ci-bench ci-flow check-flow check-cases handshake-frozen-check-cases check-reset-mend-cases
 	$(MAKE) equiv NETLIST=$(PNR_DIR)/4_place.v
 	$(MAKE) ci-early
 
