@@ -78,8 +78,9 @@ Bench runs are named after their ``+test=`` plusarg.
      - ``s_axis_tready`` was high in the first cycle of a core reset and
        lost a beat.
      - medium
-     - ``s_axis_tready`` and ``psum_out_valid`` are cleared from the
-       second synchronizer stage.
+     - ``s_axis_tready`` and ``psum_out_valid`` load from the second
+       synchronizer stage, and ``psum_out_valid`` also from the logic reset
+       ``rst``.
      - port assertion in ``core_reset``
    * - R9
      - The cascade waited for a late upstream sum, and a missing one stalled
@@ -126,7 +127,8 @@ Bench runs are named after their ``+test=`` plusarg.
        still in reset.
      - medium
      - Three flops: a two-stage synchronizer whose second stage loads the
-       port registers and a third register that resets the logic.
+       port registers and a third register that resets the logic and also
+       holds ``psum_out_valid`` low.
      - reset crossing check (two stages) in sign-off, netlist structure
 
 Register handshake of release 1.1

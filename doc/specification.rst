@@ -502,9 +502,11 @@ synchronous reset on control state only, since the kit's scan flops have no
 asynchronous reset. The core reset synchronizer has three stages, so the
 stage that clears ``s_axis_tready`` and ``psum_out_valid`` has passed through
 two flops even when the first one goes metastable. Those two port registers
-are cleared from the second stage, so they go low in the same cycle as the
-logic enters reset and rise no earlier than the logic leaves it. The APB
-reset passes a two-flop synchronizer and the register ``apb_rst`` in the same
+load from the second stage, so they go low in the same cycle as the logic
+enters reset. ``psum_out_valid`` also loads low while the third stage,
+``rst``, is high, because a reset sampled at one edge only raises the second
+stage again in the cycle in which ``rst`` clears the logic. Both therefore
+rise no earlier than the logic leaves reset. The APB reset passes a two-flop synchronizer and the register ``apb_rst`` in the same
 way.
 
 Power-up
