@@ -480,7 +480,10 @@ Release 1.1
 -----------
 
 Release 1.1 is a layout change (ECO) on the routed database of release 1.0.
-The ports, the pins and their order, the outline, the abstract and the power
+Since release 1.6 it also carries the reset mend, with which ``psum_out``
+sends nothing while the logic is in reset, even after a core reset of one
+``clk`` edge (specification, Resets), and so does every later configuration
+here. Release 1.0 does not, and its views are not for a chip. The ports, the pins and their order, the outline, the abstract and the power
 grid are those of release 1.0, and so are the clock trees and the scan
 chains. For the chip it changes:
 
@@ -619,36 +622,36 @@ implants, M1 and the upper metals included.
      - Shapes that differ
      - Area that differs (um2)
    * - M2 (20/0)
-     - 36
-     - 0.157
+     - 47
+     - 0.182
    * - V1 (21/0)
-     - 14
-     - 0.005
+     - 18
+     - 0.006
    * - V2 (25/0)
-     - 22
+     - 21
      - 0.007
    * - M3 (30/0)
-     - 36
-     - 0.478
+     - 41
+     - 0.319
    * - V3 (35/0)
      - 6
      - 0.003
    * - M4 (40/0)
-     - 11
-     - 0.347
+     - 12
+     - 0.079
    * - V4 (45/0)
      - 2
      - 0.001
    * - M5 (50/0)
      - 3
-     - 0.003
+     - 0.179
 
 Routing layers of the next metal change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The change stage takes its routing layers as a setting (``make line-start
 LS_LAYERS=M2-M7`` is the released value). Routed again on M2 to M4 into a
-scratch folder, the line-start change routed with no violations, its
+scratch folder on release 1.5's base, the line-start change routed with no violations, its
 ``line_start`` slacks stayed within 6 ps of the released layout's, and it
 changed six masks (M2 to M4 and V1 to V3) instead of eight
 (runs/line_start_layers.rst). The next metal-only change on the spare-cell
@@ -836,12 +839,12 @@ Figures of the present layout
 
 These figures change with every layout. The rows marked read-back come from
 the read-back of the hand-off views (``scripts/handoff.mk``, target
-``handoff-readback``, which writes ``build/handoff_readback/summary.txt``),
+``handoff-readback``, which writes ``build/handoff_readback*/summary.txt``),
 here of the release 1.1 views, whose netlist has the sha256 prefix
-99c43338a0c9, and of the 1.1 GHz grade's views, whose netlist has the prefix
-8e02cb9c5fe1. The release 1.0 views (prefix 037e2dd57bf4) read back within
-5 ps of release 1.1 on every row, except the setup slack of ``apb_psel``
-(+5621.3 ps). The sign-off rows come from each layout's own sign-off run.
+4523a6ebf44f, and of the 1.1 GHz grade's views, whose netlist has the prefix
+cd7187fd18bc, both with the reset mend, as ``make signoff`` wrote them on a
+clean clone for release 1.6 (``runs/release_1_6.rst``). The sign-off rows
+come from each layout's own sign-off run in the same ``make signoff``.
 Slacks and times are in ps, SS at the slow corner with the slow SPEF and FF
 at the fast corner with the fast SPEF.
 
@@ -853,97 +856,98 @@ at the fast corner with the fast SPEF.
      - 1.1 GHz grade
      - From
    * - Worst setup slack, functional mode, SS
-     - +43.1
-     - +21.1
+     - +20.5
+     - +21.3
      - read-back, timing ``func``
    * - Worst hold slack, functional mode, FF
      - +9.9
-     - +4.6
+     - +6.6
      - read-back, timing ``func``
    * - ``clk`` insertion, every sink including the SRAMs
      - 160.1 to 257.9 at SS, 93.6 to 153.8 at FF
-     - 117.0 to 274.9 at SS, 76.3 to 167.4 at FF
+     - 153.6 to 255.9 at SS, 90.8 to 150.4 at FF
      - read-back, timing ``func``
    * - ``apb_clk`` insertion
-     - 48.0 to 59.3 at SS, 28.0 to 34.0 at FF
-     - 50.6 to 62.1 at SS, 30.0 to 36.3 at FF
+     - 48.0 to 59.4 at SS, 28.0 to 34.0 at FF
+     - 49.3 to 60.5 at SS, 29.0 to 35.5 at FF
      - read-back, timing ``func``
    * - Clock tree path in the Liberty views, ``clk``
      - 141.3 to 217.5 (SS), 107.3 to 165.1 (TT), 88.4 to 136.1 (FF)
-     - 114.6 to 251.3 (SS), 89.9 to 188.6 (TT), 76.2 to 154.6 (FF)
+     - 138.1 to 219.0 (SS), 104.8 to 162.8 (TT), 86.7 to 134.0 (FF)
      - read-back, Liberty
    * - Clock tree path in the Liberty views, ``apb_clk``
-     - 41.2 to 45.3 (SS), 30.9 to 33.7 (TT), 25.0 to 27.2 (FF)
-     - 42.6 to 46.8 (SS), 32.4 to 35.3 (TT), 26.6 to 29.0 (FF)
+     - 41.2 to 45.4 (SS), 31.0 to 33.8 (TT), 25.1 to 27.3 (FF)
+     - 41.2 to 45.2 (SS), 31.3 to 34.3 (TT), 25.7 to 28.2 (FF)
      - read-back, Liberty
    * - ``clk`` reference pin and its arrival
-     - ``u_regs.g_steer[114].word[0]$_DFF_P_/CLK``, 200.0 to 237.3 at SS,
-       116.6 to 136.8 at FF
-     - ``g_lane[2].u_lane.bank_samples[0]$_DFF_P_/CLK``, 211.1 to 252.5 at
-       SS, 130.0 to 153.4 at FF
+     - ``u_regs.g_steer[114].word[0]$_DFF_P_/CLK``, 200.2 to 237.5 at SS,
+       116.7 to 136.9 at FF
+     - ``u_apodize.g_lane[4].weight[0][1]$_DFF_P_/CLK``, 194.9 to 230.2 at
+       SS, 114.3 to 133.5 at FF
      - read-back, timing ``func``
    * - ``apb_clk`` reference pin and its arrival
-     - ``apb_rst$_DFF_P_/CLK``, 48.6 to 58.7 at SS, 28.5 to 33.7 at FF
-     - ``u_apb.apb_prdata[10]$_DFFE_PP_/CLK``, 50.9 to 61.5 at SS, 30.3 to
-       35.9 at FF
+     - ``apb_rst$_DFF_P_/CLK``, 48.7 to 58.9 at SS, 28.5 to 33.8 at FF
+     - ``apb_rst$_DFF_P_/CLK``, 49.4 to 59.6 at SS, 29.2 to 34.5 at FF
      - read-back, timing ``func``
    * - ``psum_in_*`` slack, setup at SS and hold at FF
-     - +230.0 and +17.0 (``psum_in_data``)
-     - +179.4 and +8.5 (``psum_in_data``)
+     - +231.7 and +17.1 (``psum_in_data``)
+     - +204.7 (``psum_in_data``) and +9.3 (``psum_in_beam``)
      - read-back, port groups
    * - ``psum_out_*`` slack, setup at SS and hold at FF
-     - +236.8 (``psum_out_data``) and +56.0 (``psum_out_beam``)
-     - +189.3 and +49.9 (``psum_out_data``)
+     - +236.2 (``psum_out_data``) and +55.9 (``psum_out_beam``)
+     - +151.9 (``psum_out_data``) and +65.7 (``psum_out_valid``)
      - read-back, port groups
    * - Cascade link, ``S_out + S_in - 170`` at SS (``S_out + S_in - 79`` in
        the grade) and ``H_out + H_in`` at FF
-     - 296.8 and 73.0
-     - 289.7 and 58.4
+     - 297.9 and 73.0
+     - 277.6 and 75.0
      - from the two rows above, in each column
    * - Stream ingress slack
-     - +99.9 setup (``s_axis_tdest``), +13.4 hold (``s_axis_tdata``)
-     - +39.8 setup (``s_axis_tdest``), +17.6 hold (``s_axis_tdata``)
+     - +99.7 setup (``s_axis_tdest``), +13.4 hold (``s_axis_tdata``)
+     - +86.3 setup (``s_axis_tvalid``), +12.7 hold (``s_axis_tdata``)
      - read-back, port groups
    * - ``s_axis_tready`` slack
-     - +288.0 setup, +61.2 hold
-     - +197.7 setup, +65.2 hold
+     - +288.1 setup, +61.1 hold
+     - +195.4 setup, +66.1 hold
      - read-back, port groups
    * - ``line_start`` slack
-     - +175.0 setup, +22.9 hold
-     - +100.5 setup, +19.0 hold
+     - +174.1 setup, +23.2 hold
+     - +129.0 setup, +13.6 hold
      - read-back, port groups
    * - APB slack
-     - +5526.2 setup (``apb_psel``), +12.6 hold (``apb_pwdata``)
-     - +5607.8 setup (``apb_psel``), +12.8 hold (``apb_paddr``)
+     - +5421.6 setup (``apb_psel``), +13.4 hold (``apb_paddr``)
+     - +5562.9 setup (``apb_psel``), +9.5 hold (``apb_pwdata``)
      - read-back, port groups
    * - ``scan_in`` and ``scan_out`` slack, functional mode
-     - +147.6 and +161.8 setup, +15.3 and +64.9 hold
-     - +51.1 and +131.4 setup, +4.6 and +48.2 hold
+     - +147.3 and +162.0 setup, +15.4 and +64.8 hold
+     - +71.1 and +133.1 setup, +6.6 and +72.9 hold
      - read-back, port groups
    * - Shift mode, worst setup at SS and hold at FF
-     - +924.7 and +9.9
-     - +898.6 and +4.6
+     - +924.6 and +9.9
+     - +883.0 and +6.6
      - read-back, timing ``shift``
    * - Scan chains
      - 32 chains; 0 to 8 of 524 flops, true; 9 to 31 of 523, inverting;
-       chain 0 holds the 70 ``apb_clk`` flops and the lockup latch
-     - the same as release 1.1
+       chain 0 holds the 70 ``apb_clk`` flops and the lockup latch (release
+       1.0's chains, which the change keeps)
+     - 32 chains of 523 to 524 flops, shifted clean (``check-scan``)
      - ``scripts/scan_chains.py`` on the hand-off netlist, and
        ``build/pnr/reports/5_cts_scan_chains.txt`` (``build/pnr_1100mhz`` for
        the grade)
    * - Sign-off setup and hold slack
-     - +49.0 at SS, +9.0 at FF
-     - +26.6 at SS, +5.6 at FF
-     - ``runs/signoff.csv``, runs ``handshake_signoff`` and ``grade_signoff``
+     - +39.0 at SS, +9.0 at FF
+     - +29.1 at SS, +8.4 at FF
+     - ``runs/signoff.csv``, rows ``siamang_rbf_handshake`` and
+       ``siamang_rbf_1100mhz``
    * - Power
      - 54.5 mW, an estimate
-     - 60.0 mW, an estimate
-     - ``runs/signoff.csv``, runs ``handshake_signoff`` and ``grade_signoff``
+     - 59.6 mW, an estimate
+     - ``runs/signoff.csv``, the same rows
    * - Static IR drop
      - 1.85% (13.0 mV), an estimate
      - 2.03% (14.2 mV), an estimate
-     - runs ``handshake_signoff`` and ``grade_signoff``
+     - the same sign-off runs
    * - Shift mode in the sign-off
-     - setup +924.8, hold +9.0 at FF
-     - setup +901.1, hold +5.6 at FF
-     - runs ``handshake_signoff`` and ``grade_signoff``
+     - setup +924.6, hold +9.0 at FF
+     - setup +885.7, hold +8.4 at FF
+     - the same sign-off runs

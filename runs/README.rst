@@ -248,3 +248,24 @@ draw, which is not a layout run, is recorded in ``mutants_seed2.rst``.
      - 0
      - 0
      - 9,696.2 um2 of cells, 54,022 placed cells (compact)
+   * - `reset_mend <reset_mend.rst>`_
+     - 27bcb4f (reset mend patches)
+     - six layouts laid out again in the work tree with the mend, through
+       hand-off views; bench before and after the mend
+     - +19.1 (release 1.1, the flow's own timer)
+     - 0
+     - +5.6 (compact, FF)
+     - 0
+     - n/a
+     - release 1.1's change: 902 cone cells added, 835 removed
+   * - `release_1_6 <release_1_6.rst>`_
+     - ce85e38
+     - clean checkout, seven configurations with ``--record``, release bars
+       on the line-start change and the compact in runs of their own, SIGNOFF
+       PASS on all seven
+     - +29.1 (grade)
+     - 0
+     - +5.4 (compact)
+     - 0
+     - 0
+     - 9,802.1 um2 of cells, 54,814 placed cells (compact)
