@@ -16,6 +16,10 @@ include tools/layout.mk
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 FLOORPLAN_PINS ?=
 LAYOUT_SETTINGS ?=
+# A settings file and every settings file that it sources, as stage inputs.
+settings_chain = $(if $(1),$(1) $(call settings_chain,$(addprefix flow/,$(shell sed -n \
+  's|^source \[file dirname \[info script\]\]/||p' $(1)))))
+SETTINGS_FILES = $(call settings_chain,$(LAYOUT_SETTINGS))
 PIN_REFERENCE ?= $(REPORTS_DIR)/1_floorplan_pins.txt
 STAGE_ENV = DESIGN_NAME=$(DESIGN_NAME) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(PNR_NETLIST) SDC_FILE=$(SDC_FILE) \
   SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(REPORTS_DIR) ECO_CHANGES=$(ECO_CHANGES) \
@@ -48,7 +52,7 @@ define run_stage
 endef
 
 # FLOORPLAN
-$(PNR_DIR)/1_floorplan.stamp: $(PNR_NETLIST) $(SDC_FILE) flow/config.tcl flow/floorplan.tcl $(FLOORPLAN_PINS) $(LAYOUT_SETTINGS) FORCE
+$(PNR_DIR)/1_floorplan.stamp: $(PNR_NETLIST) $(SDC_FILE) flow/config.tcl flow/floorplan.tcl $(FLOORPLAN_PINS) $(SETTINGS_FILES) FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.stamp
@@ -57,7 +61,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.stamp
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
 # POWER GRID
-$(PNR_DIR)/2_pdn.stamp: $(PNR_DIR)/1_floorplan.odb flow/config.tcl flow/pdn.tcl $(LAYOUT_SETTINGS) FORCE
+$(PNR_DIR)/2_pdn.stamp: $(PNR_DIR)/1_floorplan.odb flow/config.tcl flow/pdn.tcl $(SETTINGS_FILES) FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.stamp
@@ -66,7 +70,7 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.stamp
 pdn: $(PNR_DIR)/2_pdn.odb
 
 # SCAN SWAP
-$(PNR_DIR)/3_scan.stamp: $(PNR_DIR)/2_pdn.odb flow/config.tcl flow/scan_swap.tcl $(LAYOUT_SETTINGS) FORCE
+$(PNR_DIR)/3_scan.stamp: $(PNR_DIR)/2_pdn.odb flow/config.tcl flow/scan_swap.tcl $(SETTINGS_FILES) FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/3_scan.odb: $(PNR_DIR)/3_scan.stamp
@@ -75,7 +79,7 @@ $(PNR_DIR)/3_scan.odb: $(PNR_DIR)/3_scan.stamp
 scan_swap: $(PNR_DIR)/3_scan.odb
 
 # PLACEMENT AND SCAN STITCHING
-$(PNR_DIR)/4_place.stamp: $(PNR_DIR)/3_scan.odb $(SDC_FILE) flow/config.tcl flow/place.tcl flow/scan.tcl $(LAYOUT_SETTINGS) FORCE
+$(PNR_DIR)/4_place.stamp: $(PNR_DIR)/3_scan.odb $(SDC_FILE) flow/config.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl flow/regions.tcl $(SETTINGS_FILES) FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/4_place.odb $(PNR_DIR)/4_place.def $(PNR_DIR)/4_place.v &: $(PNR_DIR)/4_place.stamp
@@ -92,7 +96,7 @@ reports: $(PNR_DIR)/4_place.png $(PNR_DIR)/4_place.def
 	@cat $(REPORTS_DIR)/4_place_wns.rpt $(REPORTS_DIR)/4_place_utilization.rpt
 
 # CLOCK TREE
-STAGE_INPUTS = flow/config.tcl flow/corners.tcl $(SHIFT_SDC_FILE) $(LAYOUT_SETTINGS)
+STAGE_INPUTS = flow/config.tcl flow/corners.tcl $(SHIFT_SDC_FILE) $(SETTINGS_FILES)
 
 $(PNR_DIR)/5_cts.stamp: $(PNR_DIR)/4_place.odb $(SDC_FILE) $(STAGE_INPUTS) flow/cts.tcl flow/scan.tcl FORCE
 	$(update_stamp)
@@ -117,7 +121,7 @@ route: $(PNR_DIR)/6_route.odb
 # layout it copies the routed database.
 ECO_CHANGES ?=
 
-$(PNR_DIR)/6_eco.stamp: $(PNR_DIR)/6_route.odb $(SDC_FILE) $(STAGE_INPUTS) flow/eco.tcl $(ECO_CHANGES) FORCE
+$(PNR_DIR)/6_eco.stamp: $(PNR_DIR)/6_route.odb $(SDC_FILE) $(STAGE_INPUTS) flow/eco.tcl flow/eco_patch.tcl $(ECO_CHANGES) FORCE
 	$(update_stamp)
 
 $(PNR_DIR)/6_eco.odb: $(PNR_DIR)/6_eco.stamp

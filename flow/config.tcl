@@ -84,6 +84,7 @@ set spare_clusters 0                    ;# clusters of spare cells placed after 
 # CLOCK TREE
 set sram_tap_levels 2                   ;# tree levels between an SRAM's tap and the nearest leaf
 set sram_clock_gates 0                  ;# each SRAM is clocked through a gate in its wrapper
+set sram_branch 0                       ;# SRAM entries on a branch of their own from the clock port
 
 # CONFIGURATION
 # A derivative's settings file, named by LAYOUT_SETTINGS, is read last and

@@ -152,6 +152,43 @@ foreach inst [$block getInsts] {
 #
 # A wrapper gate takes the tap in the SRAM's place, sram_tap_levels counting
 # its own delay, and drives the SRAM pin through the buffer.
+#
+# Where sram_branch is set, every entry hangs on a branch of its own: one
+# root buffer beside the tree's root, fed from the clock port's net. An entry
+# on a net of the register tree lengthens that net after the builder has
+# balanced it: nine wrapper gates on the root net stretch it to about 500 um
+# and spread the arrivals at its level 2 buffers by about 20 ps, which the
+# tree carries to the registers. The port's net alone cannot take the nine
+# gates: with the constraints' port driver their clock edges reach 335 ps at
+# SS, against the 320 ps limit.
+proc branch_net {port} {
+  global block db
+  set name clock_sram_branch_$port
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  set port_net [[$block findBTerm $port] getNet]
+  set root {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set root [$iterm getInst]
+    }
+  }
+  if {$root eq {}} {
+    error "no root buffer on the net of clock port $port"
+  }
+  set buffer [odb::dbInst_create $block [$root getMaster] clock_buffer_sram_branch_$port]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$root getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock tree: SRAM branch %s of %s beside %s" [$buffer getName] [[$root getMaster] getName] [$root getName]]
+  return $net
+}
+
 set twin_master [$db findMaster [lindex $tree_buffers end]]
 foreach entry $memory_clocks {
   lassign $entry pin old_net sram_pin
@@ -175,6 +212,9 @@ foreach entry $memory_clocks {
     }
     set tap_net [[$driver findITerm A] getNet]
   }
+  if {$sram_branch} {
+    set tap_net [branch_net $root]
+  }
   set memory [$sram_pin getInst]
   set name [string map {. _ \\ {} [ {} ] {}} [$memory getName]]
   set twin [odb::dbInst_create $block $twin_master clock_buffer_$name]
@@ -192,8 +232,13 @@ foreach entry $memory_clocks {
   $sram_pin connect $net
   $twin setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $twin setPlacementStatus PLACED
-  puts [format "Clock tree: %s on %s from %s, %d levels above %s, %.1f um away" [$memory getName] $root \
-    [$tap_net getName] $level [$nearest getName] [expr {$best / $dbu}]]
+  if {$sram_branch} {
+    puts [format "Clock tree: %s on %s from %s, nearest leaf %s %.1f um away" [$memory getName] $root \
+      [$tap_net getName] [$nearest getName] [expr {$best / $dbu}]]
+  } else {
+    puts [format "Clock tree: %s on %s from %s, %d levels above %s, %.1f um away" [$memory getName] $root \
+      [$tap_net getName] $level [$nearest getName] [expr {$best / $dbu}]]
+  }
 }
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

@@ -40,7 +40,7 @@ $(LS_PNR)/6_eco_layers.txt: FORCE
 	@echo $(LS_LAYERS) | cmp -s - $@ || echo $(LS_LAYERS) > $@
 
 $(LS_PNR)/6_eco.stamp: $(LS_BASE_DB) $(SP_PNR)/7_final_slow.spef $(SP_PNR)/7_final_fast.spef $(SDC_FILE) $(STAGE_INPUTS) \
-    $(SP_SETTINGS) flow/line_start.tcl scripts/eco_splice.py $(LS_PNR)/6_eco_layers.txt FORCE
+    $(call settings_chain,$(SP_SETTINGS)) flow/line_start.tcl scripts/eco_splice.py $(LS_PNR)/6_eco_layers.txt FORCE
 	$(update_stamp)
 
 $(LS_PNR)/6_eco.odb: $(LS_PNR)/6_eco.stamp
