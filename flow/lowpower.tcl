@@ -1,6 +1,6 @@
 # CLOCK TREE
 # Each SRAM is clocked through the gate in its wrapper, which with the buffer
-# behind it delays the SRAM clock by 41 to 44 ps at FF. Every wrapper gate
+# behind it delays the SRAM clock by 42 to 48 ps at FF. Every wrapper gate
 # hangs on a branch of its own from the clock port, so that no entry loads a
 # net of the balanced register tree.
 set sram_clock_gates 1
