@@ -40,20 +40,20 @@ siamang_rbf_compact,bench_register_access_cycles,6
 siamang_rbf_compact,bench_register_first_access_cycles,5
 siamang_rbf_compact,bench_window_access_max_cycles,8
 siamang_rbf_compact,bench_window_access_min_cycles,5
-siamang_rbf_compact,cell_area_um2,9802.13
+siamang_rbf_compact,cell_area_um2,9743.45
 siamang_rbf_compact,core_area_um2,23097.5
 siamang_rbf_compact,die_area_um2,24040.9
 siamang_rbf_compact,excepted_endpoints,494
 siamang_rbf_compact,exceptions,10
-siamang_rbf_compact,hold_slack_ns,0.005442
+siamang_rbf_compact,hold_slack_ns,0.006534
 siamang_rbf_compact,max_delays_ns,1
 siamang_rbf_compact,period_ns,1
-siamang_rbf_compact,power_mw,33.9939
-siamang_rbf_compact,setup_slack_ns,0.035858
-siamang_rbf_compact,standard_cell_power_mw,13.4204
+siamang_rbf_compact,power_mw,33.7355
+siamang_rbf_compact,setup_slack_ns,0.046919
+siamang_rbf_compact,standard_cell_power_mw,13.1622
 siamang_rbf_compact,synth_cells,48396
 siamang_rbf_compact,timed_endpoints,69368
-siamang_rbf_compact,wire_length_um,323167
+siamang_rbf_compact,wire_length_um,319313
 siamang_rbf_handshake,bench_beam_sums_per_sample,4
 siamang_rbf_handshake,bench_psum_latency_cycles,2
 siamang_rbf_handshake,bench_register_access_cycles,6
@@ -80,57 +80,57 @@ siamang_rbf_line_start,bench_register_access_cycles,6
 siamang_rbf_line_start,bench_register_first_access_cycles,5
 siamang_rbf_line_start,bench_window_access_max_cycles,8
 siamang_rbf_line_start,bench_window_access_min_cycles,5
-siamang_rbf_line_start,cell_area_um2,9797.45
+siamang_rbf_line_start,cell_area_um2,9761.57
 siamang_rbf_line_start,core_area_um2,39237.7
 siamang_rbf_line_start,die_area_um2,40464.7
 siamang_rbf_line_start,excepted_endpoints,494
 siamang_rbf_line_start,exceptions,10
-siamang_rbf_line_start,hold_slack_ns,0.007607
+siamang_rbf_line_start,hold_slack_ns,0.008468
 siamang_rbf_line_start,max_delays_ns,1
 siamang_rbf_line_start,period_ns,1
-siamang_rbf_line_start,power_mw,34.2687
-siamang_rbf_line_start,setup_slack_ns,0.042949
-siamang_rbf_line_start,standard_cell_power_mw,13.6965
+siamang_rbf_line_start,power_mw,34.0738
+siamang_rbf_line_start,setup_slack_ns,0.044827
+siamang_rbf_line_start,standard_cell_power_mw,13.5015
 siamang_rbf_line_start,synth_cells,48396
 siamang_rbf_line_start,timed_endpoints,69390
-siamang_rbf_line_start,wire_length_um,360129
+siamang_rbf_line_start,wire_length_um,358270
 siamang_rbf_lowpower,bench_beam_sums_per_sample,4
 siamang_rbf_lowpower,bench_psum_latency_cycles,2
 siamang_rbf_lowpower,bench_register_access_cycles,6
 siamang_rbf_lowpower,bench_register_first_access_cycles,5
 siamang_rbf_lowpower,bench_window_access_max_cycles,8
 siamang_rbf_lowpower,bench_window_access_min_cycles,5
-siamang_rbf_lowpower,cell_area_um2,9733.91
+siamang_rbf_lowpower,cell_area_um2,9705.18
 siamang_rbf_lowpower,core_area_um2,39237.7
 siamang_rbf_lowpower,die_area_um2,40464.7
 siamang_rbf_lowpower,excepted_endpoints,494
 siamang_rbf_lowpower,exceptions,10
-siamang_rbf_lowpower,hold_slack_ns,0.007557
+siamang_rbf_lowpower,hold_slack_ns,0.007908
 siamang_rbf_lowpower,max_delays_ns,1
 siamang_rbf_lowpower,period_ns,1
-siamang_rbf_lowpower,power_mw,34.121
-siamang_rbf_lowpower,setup_slack_ns,0.039126
-siamang_rbf_lowpower,standard_cell_power_mw,13.5488
+siamang_rbf_lowpower,power_mw,33.8761
+siamang_rbf_lowpower,setup_slack_ns,0.045299
+siamang_rbf_lowpower,standard_cell_power_mw,13.3038
 siamang_rbf_lowpower,synth_cells,48471
 siamang_rbf_lowpower,timed_endpoints,69248
-siamang_rbf_lowpower,wire_length_um,359014
+siamang_rbf_lowpower,wire_length_um,357982
 siamang_rbf_spares,bench_beam_sums_per_sample,4
 siamang_rbf_spares,bench_psum_latency_cycles,2
 siamang_rbf_spares,bench_register_access_cycles,6
 siamang_rbf_spares,bench_register_first_access_cycles,5
 siamang_rbf_spares,bench_window_access_max_cycles,8
 siamang_rbf_spares,bench_window_access_min_cycles,5
-siamang_rbf_spares,cell_area_um2,9797.45
+siamang_rbf_spares,cell_area_um2,9761.57
 siamang_rbf_spares,core_area_um2,39237.7
 siamang_rbf_spares,die_area_um2,40464.7
 siamang_rbf_spares,excepted_endpoints,494
 siamang_rbf_spares,exceptions,10
-siamang_rbf_spares,hold_slack_ns,0.007607
+siamang_rbf_spares,hold_slack_ns,0.008468
 siamang_rbf_spares,max_delays_ns,1
 siamang_rbf_spares,period_ns,1
-siamang_rbf_spares,power_mw,34.2687
-siamang_rbf_spares,setup_slack_ns,0.042949
-siamang_rbf_spares,standard_cell_power_mw,13.6965
+siamang_rbf_spares,power_mw,34.0737
+siamang_rbf_spares,setup_slack_ns,0.044827
+siamang_rbf_spares,standard_cell_power_mw,13.5015
 siamang_rbf_spares,synth_cells,48471
 siamang_rbf_spares,timed_endpoints,69388
-siamang_rbf_spares,wire_length_um,360101
+siamang_rbf_spares,wire_length_um,358242
