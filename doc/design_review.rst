@@ -329,14 +329,15 @@ shift and capture, and the latencies held up.
        advance of the SRAM clock.
      - high
      - The derivative's tree stage, selected by its layout settings, takes
-       the wrapper gate's clock input off the net before the tree, taps it
-       four levels above the leaf buffer nearest the SRAM (three left the
-       SRAM clocks 20 to 67 ps ahead and 184 hold buffers on their inputs),
-       and drives the SRAM pin from the gate through a ``BUFx12f``. The
-       stage stops with an error when an SRAM has no gate of its own.
+       the wrapper gate's clock input off the net before the tree, hangs
+       the nine gates on a branch of their own, a ``BUFx16f`` beside the
+       tree's root fed from the clock port's net, so that no gate loads a
+       net of the balanced register tree, and drives the SRAM pin from the
+       gate through a ``BUFx12f``. The stage stops with an error when an
+       SRAM has no gate of its own.
      - the sign-off's ``clocks`` check and the bench on the final netlist
-       (``gatesim``), both passed in ``lowpower_signoff``; SRAM clock
-       arrivals before and after in ``runs/lowpower_closure.rst``
+       (``gatesim``) in each gated configuration's sign-off; SRAM clock
+       arrivals and leads in ``runs/sram_branch.rst``
    * - P2
      - The power breakdown counted leakage twice and summed to 55.72 mW,
        and the SRAM estimate scaled the macros' leakage with the enable

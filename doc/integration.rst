@@ -572,7 +572,7 @@ derivative's views drop into the same floorplan and the hook-up of
   lowpower-abstract``), so the pin list and blockages are the same. The
   views are read back as those of the releases (``make handoff-readback``
   with the derivative's folders), and the derivative's figures are in the
-  release record (``runs/release_1_3.rst``).
+  release record of its present layout (``runs/release_1_7.rst``).
 - Power. The targets are at most 35.0 mW a slice against release 1.1's
   54.52 mW, and at most 14.0 mW in the standard cells against 16.81 mW, on
   the sustained four-beam workload. At the targets a chip of four slices

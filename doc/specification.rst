@@ -1160,14 +1160,14 @@ The release tree feeds each SRAM about 40 ps ahead of its registers, from
 two levels above its nearest leaf buffer, and the bank read stage and SRAM
 input hold rely on that. In the derivative the gate and the ``BUFx12f``
 behind it (a lone ``ICGx1`` gives about 330 ps of slew on the 25 fF SRAM
-pin at SS) take 89 to 93 ps at SS, and the registers behind gates are
-clocked about 35 ps later than in release 1.1. The derivative therefore
-taps the wrapper gate four levels above the nearest leaf buffer, or at the
-top of the tree where that is nearer, and its SRAM clocks lead their
-registers by 70 to 101 ps at SS. The bank read stage keeps at least
-156.6 ps at SS (131.5 ps in release 1.1) and the SRAM inputs at least
-20.3 ps of hold at FF with 26 hold buffers. Three levels left leads of 20 to
-67 ps and 184 hold buffers on the SRAM inputs.
+pin at SS) take 89 to 93 ps at SS. The derivative hangs its nine wrapper
+gates on a branch of their own, a ``BUFx16f`` beside the tree's root fed
+from the clock port's net, since a gate hung inside the register tree
+lengthens a net that the tree builder has balanced (``runs/sram_branch.rst``).
+Its tree then has 32.1 ps of skew at SS, and its SRAM clocks lead their
+registers by 27.0 to 50.0 ps at SS and 8.0 to 27.3 ps at FF. The bank read
+stage keeps at least 105.7 ps at SS (131.5 ps in release 1.1) and the SRAM
+inputs at least 18.5 ps of hold at FF, with 469 hold buffers on them.
 
 What stays the same
 ~~~~~~~~~~~~~~~~~~~
@@ -1459,7 +1459,13 @@ Clock tree
 ~~~~~~~~~~
 
 The compact's own target is a skew of at most 31.0 ps at SS, release 1.1's
-figure. Hold buffers are traced by class and cause as in the releases.
+figure. Its SRAM entries hang on a branch of their own, as in the derivative
+(`Gated clocks`_), so the register tree is the builder's. The released
+layout has 23.2 ps of skew at SS, its registers clocked at 207.3 to
+230.5 ps (``check-clock``), and its SRAM clocks lead their registers by
+21.0 to 56.1 ps at SS. Hold buffers are traced by class and cause as in the
+releases: the released layout has 1,455, 489 of them on the SRAM inputs
+(``make compact-hold-report``).
 
 Spare flops on the tree
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1472,13 +1478,10 @@ or leaf buffer of their own. We keep that because the base's tree showed
 that the spare flops did not cause its skew step: every one lay within
 3.2 um of a functional register, 64 of the 70 shared a leaf with functional
 registers, and none added a level or a branch. The step came from the SRAM
-clock entries, which the tree stage hangs four levels above the leaf nearest
-each SRAM after the builder has balanced the tree. In the base two of them
-landed on a weak branch net of the lower arm and delayed its registers by
-about 25 ps (runs/spares_base.rst, Cause of the skew step).
+clock entries, which the tree stage then hung inside the balanced tree
+(runs/spares_base.rst, Cause of the skew step), and which now hang on a
+branch of their own.
 
-The compact's tree is therefore traced by region with the entries in
-(``make compact-tree-levels``) before its skew target is judged. Its SRAM
-entries all land at the top of the tree, three on the clock port's net and
-six on the root buffer's, so no branch carries an entry, and the latest
-region's registers arrive 4.1 ps after the earliest region's.
+The compact's tree is traced by region (``make compact-tree-levels``) before
+its skew target is judged. With the entries on their branch, the mean
+latencies of its earliest and latest regions differ by 0.6 ps.

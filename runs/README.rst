@@ -269,3 +269,25 @@ draw, which is not a layout run, is recorded in ``mutants_seed2.rst``.
      - 0
      - 0
      - 9,802.1 um2 of cells, 54,814 placed cells (compact)
+   * - `sram_branch <sram_branch.rst>`_
+     - 49abd9d (SRAM branch in the tree stage)
+     - derivative, spare-cell base, line-start change and compact laid out
+       again in the work tree through hand-off views; trees traced before and
+       after
+     - +38.3 (derivative, the flow's own timer)
+     - 0
+     - +7.6 (compact, FF)
+     - 0
+     - n/a
+     - compact skew 23.2 ps at SS against 36.9 ps before
+   * - `release_1_7 <release_1_7.rst>`_
+     - 870ed49
+     - clean checkout, seven configurations with ``--record``, release bars
+       on the line-start change and the compact in runs of their own, SIGNOFF
+       PASS on all seven
+     - +29.1 (grade)
+     - 0
+     - +6.5 (compact)
+     - 0
+     - 0
+     - 9,743.4 um2 of cells, 54,597 placed cells (compact)
