@@ -18,8 +18,8 @@ off the clock net before the builder runs and hangs it on the built tree
 afterwards, four levels above the leaf buffer nearest the SRAM, or at the
 top of the tree where that is nearer (``flow/cts.tcl`` with the derivative's
 settings of release 1.6). Nothing balances the tree again after that. The
-builder itself had balanced each of the three trees to 20 to 23 ps
-(``CTS-0901`` in ``logs/5_cts.log``).
+builder itself had balanced each of the three trees to 20 to 23 ps (its
+last report in ``logs/5_cts.log``).
 
 ``make compact-tree-levels`` (``scripts/tree_levels.tcl``) on the release
 1.6 layouts traced each tree from the root, with the extracted slow SPEF,
