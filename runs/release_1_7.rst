@@ -190,6 +190,14 @@ their ``record`` check compared 23 of 23 figures with the rows that the
 ``--record`` runs of ``make signoff`` had just written. They started at
 07:09, beside the last own checks of ``make signoff``.
 
+After the release
+-----------------
+
+The commit after 870ed49 that changed the comment of ``flow/lowpower.tcl``
+changed the derivative's stage stamps; ``make lowpower-finish`` in the work
+tree then ran every stage again and wrote the same final DEF
+(``cfaf1689c415...``).
+
 runs/signoff.csv
 ----------------
 
